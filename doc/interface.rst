@@ -87,10 +87,9 @@ Packets
      - opcode (a response repeats its command's)
    * - 55:40
      - length, the number of payload words that follow
-   * - 39:32
-     - result code (responses), 0 in commands
-   * - 31:0
-     - arguments (commands), 0 in responses
+   * - 39:0
+     - arguments (commands); in responses, the result code in bits 39:32 and
+       0 elsewhere
 
 A command whose opcode is unknown, or whose length does not suit its opcode,
 is skipped whole by its length and answered with an error response. Every
