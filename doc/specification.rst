@@ -354,7 +354,10 @@ generator states.
    * - lane pipeline
      - ``cpl_valid`` or any stage valid, or reset
 
-Every gate takes ``scan_en`` as its test enable.
+Every gate takes ``scan_en`` or ``test_mode`` as its test enable. The tile
+registers ``rst_n`` once, so it enters and leaves reset one cycle after the
+port, and it takes no configuration write while that register holds the
+reset.
 
 Top
 ---
@@ -475,7 +478,7 @@ its own domain. Registers are reset synchronously from the synchronizer's
 output, because ASAP7 has no scan flop with an asynchronous reset. The
 internal core reset is held for at least the depth of the reset distribution
 plus two cycles, and the synchronized reset is ORed into every gate enable
-except the bias file's. Reset bridging between the two domains is specified in
+except those of the bias file and the generators, whose contents a reset keeps. Reset bridging between the two domains is specified in
 the interface document.
 
 Power
@@ -499,4 +502,5 @@ Every flop outside the synchronizers is a scan flop. The tile has eight chains.
 At the top, chain ``k`` of tile ``t`` feeds chain ``k`` of tile ``t + 1``, and
 the top's own flops form chains of about the same length. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In ``func``
-both are 0. Clock gates take ``scan_en`` as their test enable.
+both are 0. Clock gates take ``scan_en`` or ``test_mode`` as their test
+enable.

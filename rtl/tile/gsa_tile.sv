@@ -29,6 +29,7 @@ module gsa_tile #(
 
   logic                            reset;
   logic                            test_enable;
+  logic                            cfg_accept;
   logic                            bias_write;
   logic                            spin_write;
   logic                            state_write;
@@ -51,6 +52,7 @@ module gsa_tile #(
   logic [LANES-1:0]                local_spin;
   logic [LANES-1:0]                east_spin;
   logic [9:5]                      line_valid;
+  logic [LANES-1:0]                product_end;
   logic                            sum_first;
   logic [LANES-1:0]                sum_end;
   logic [7:0]                      sum_pointer;
@@ -65,7 +67,8 @@ module gsa_tile #(
   logic [LANES-1:0][6:0]           lane_target;
   logic [127:0]                    spins;
 
-  // the reset is registered once here to take its fanout off the port
+  // The reset is registered once to take its fanout off the port, so the
+  // tile enters and leaves reset one cycle after rst_n.
   always_ff @(posedge clk) begin
     reset <= !rst_n;
   end
@@ -75,11 +78,12 @@ module gsa_tile #(
   // the chains are stitched in the layout
   assign scan_out = '0;
 
-  // configuration decode
-  assign bias_write = cfg_valid && (cfg_sel == 2'd0);
-  assign spin_write = cfg_valid && (cfg_sel == 2'd1);
-  assign state_write = cfg_valid && (cfg_sel == 2'd2);
-  assign split_write = cfg_valid && (cfg_sel == 2'd3);
+  // configuration decode, no write is taken during the reset
+  assign cfg_accept = cfg_valid && !reset;
+  assign bias_write = cfg_accept && (cfg_sel == 2'd0);
+  assign spin_write = cfg_accept && (cfg_sel == 2'd1);
+  assign state_write = cfg_accept && (cfg_sel == 2'd2);
+  assign split_write = cfg_accept && (cfg_sel == 2'd3);
 
   // color split
   gsa_clock_gate u_split_gate (
@@ -175,6 +179,7 @@ module gsa_tile #(
     .entry_end   (entry_end),
     .entry_beta  (entry_beta),
     .line_valid  (line_valid),
+    .product_end (product_end),
     .sum_first   (sum_first),
     .sum_end     (sum_end),
     .sum_pointer (sum_pointer),
@@ -196,9 +201,9 @@ module gsa_tile #(
     .west_spin        (west_spin),
     .local_spin       (local_spin),
     .east_spin        (east_spin),
+    .product_end      (product_end),
     .sum_valid        (line_valid[6]),
     .sum_first        (sum_first),
-    .sum_end          (sum_end),
     .segment          (segment),
     .segment_open     (segment_open),
     .line_accumulator (line_accumulator)
@@ -235,6 +240,7 @@ module gsa_tile #(
 
     gsa_tile_generator u_generator (
       .clk         (clk),
+      .reset       (reset),
       .test_enable (test_enable),
       .load        (state_write && (cfg_addr[3:0] == 4'(lane))),
       .seed        (cfg_data),

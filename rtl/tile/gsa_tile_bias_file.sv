@@ -12,7 +12,7 @@ module gsa_tile_bias_file #(
   output logic [LANES-1:0][7:0] lane_bias
 );
 
-  // rows reachable by a pointer of 0 to 128 and the bank after it
+  // rows that pointers 0 to 128 can reach, plus the row after
   localparam int ROWS        = 128 / LANES + 2;
   localparam int ROW_WIDTH   = $clog2(ROWS);
   localparam int COL_WIDTH   = $clog2(LANES);
@@ -32,13 +32,13 @@ module gsa_tile_bias_file #(
     return count;
   endfunction
 
-  logic [31:0]                   words [32];
-  logic [7:0]                    banks [LANES][ROWS];
-  logic [ROW_WIDTH-1:0]          pointer_row;
-  logic [COL_WIDTH-1:0]          pointer_column;
-  logic [LANES-1:0][7:0]         bank_value;
-  logic [LANES-1:0][COL_WIDTH:0] target_column;
-  logic [LANES-1:0][7:0]         lane_bias_next;
+  logic [31:0]                     words [32];
+  logic [7:0]                      banks [LANES][ROWS];
+  logic [ROW_WIDTH-1:0]            pointer_row;
+  logic [COL_WIDTH-1:0]            pointer_column;
+  logic [LANES-1:0][7:0]           bank_value;
+  logic [LANES-1:0][COL_WIDTH-1:0] target_column;
+  logic [LANES-1:0][7:0]           lane_bias_next;
 
   // storage, one gate per written word
   for (genvar word = 0; word < 32; word++) begin : g_word
@@ -84,14 +84,15 @@ module gsa_tile_bias_file #(
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      target_column[lane] = {1'b0, pointer_column} + (COL_WIDTH + 1)'(ends_below(line_end, lane));
-      if (target_column[lane] >= (COL_WIDTH + 1)'(LANES)) begin
-        target_column[lane] = target_column[lane] - (COL_WIDTH + 1)'(LANES);
-      end
-      lane_bias_next[lane] = bank_value[target_column[lane][COL_WIDTH-1:0]];
-    end
+  // each lane picks the bank of its own target
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [COL_WIDTH:0]   column;
+    logic [COL_WIDTH-1:0] wrapped;
+
+    assign column = {1'b0, pointer_column} + (COL_WIDTH + 1)'(ends_below(line_end, lane));
+    assign wrapped = COL_WIDTH'(column - (COL_WIDTH + 1)'(LANES));
+    assign target_column[lane] = (column >= (COL_WIDTH + 1)'(LANES)) ? wrapped : column[COL_WIDTH-1:0];
+    assign lane_bias_next[lane] = bank_value[target_column[lane]];
   end
 
   always_ff @(posedge pipeline_clk) begin

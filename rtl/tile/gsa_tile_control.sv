@@ -10,6 +10,7 @@ module gsa_tile_control #(
   input  logic [LANES-1:0]      entry_end,
   input  logic [7:0]            entry_beta,
   output logic [9:5]            line_valid,
+  output logic [LANES-1:0]      product_end,
   output logic                  sum_first,
   output logic [LANES-1:0]      sum_end,
   output logic [7:0]            sum_pointer,
@@ -42,15 +43,15 @@ module gsa_tile_control #(
   logic [8:0]            line_advance;
   logic [7:0]            pointer_next;
   logic [7:0]            target_limit;
-  logic [LANES-1:0][7:0] target_next;
+  logic [LANES-1:0][6:0] target_next;
   logic [LANES-1:0]      write_next;
 
-  logic                  first [5:6];
-  logic                  color [5:8];
-  logic [LANES-1:0]      end_flags [5:8];
-  logic [7:0]            beta [5:8];
-  logic [7:0]            line_pointer [5:8];
-  logic                  line_complete [5:6];
+  logic [6:5]            first;
+  logic [8:5]            color;
+  logic [8:5][LANES-1:0] end_flags;
+  logic [8:5][7:0]       beta;
+  logic [8:5][7:0]       line_pointer;
+  logic [6:5]            line_complete;
 
   // running spin pointer
   assign color_start = entry_color ? split : 8'd0;
@@ -93,6 +94,7 @@ module gsa_tile_control #(
     end
   end
 
+  assign product_end = end_flags[5];
   assign sum_first = first[6];
   assign sum_end = end_flags[6];
   assign sum_pointer = line_pointer[6];
@@ -110,11 +112,12 @@ module gsa_tile_control #(
   // spin targets
   assign target_limit = color[8] ? 8'd128 : split;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      target_next[lane] = line_pointer[8] + 8'(ends_below(end_flags[8], lane));
-      write_next[lane] = line_valid[8] && end_flags[8][lane] && (target_next[lane] < target_limit);
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [7:0] target;
+
+    assign target = line_pointer[8] + 8'(ends_below(end_flags[8], lane));
+    assign target_next[lane] = target[6:0];
+    assign write_next[lane] = line_valid[8] && end_flags[8][lane] && (target < target_limit);
   end
 
   always_ff @(posedge clk) begin
@@ -126,9 +129,7 @@ module gsa_tile_control #(
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_target[lane] <= target_next[lane][6:0];
-    end
+    lane_target <= target_next;
   end
 
 endmodule
