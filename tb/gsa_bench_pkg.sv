@@ -1,6 +1,10 @@
+`timescale 1ns/1ps
+
 package gsa_bench_pkg;
 
   import gsa_model_pkg::*;
+
+  typedef word_t word_queue_t[$];
 
   class host_packet;
     word_t words[$];
@@ -20,6 +24,308 @@ package gsa_bench_pkg;
     bit clears_reset_flag = 0;
     int unsigned total_sweeps = 0;
     int unsigned last_entry = 0;
+  endclass
+
+  // command packets out, responses checked against the model in order
+  class host_scoreboard;
+
+    localparam int MAX_ERRORS = 20;
+
+    gsa_model model;
+    string test_name = "";
+    int errors = 0;
+
+    host_packet tx_queue[$];
+    int tx_index = 0;
+    bit tx_release = 0;
+    longint words_taken = 0;
+
+    // a header taken inside a reset window is never executed
+    bit core_window = 0;
+    bit core_ready_fell = 0;
+    bit host_window = 0;
+    bit host_ready_fell = 0;
+
+    host_expect expect_q[$];
+    word_t rx_words[$];
+    int rx_length = 0;
+    int padded_responses = 0;
+    int reset_responses = 0;
+    bit must_pad = 0;
+    bit underrun_possible = 0;
+
+    function new();
+      model = new();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("%0t ERROR: %s", $time, message);
+      if (errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    function void abort(string message);
+      $display("%0t ERROR: %s", $time, message);
+      $display("BENCH FAIL: %s", message);
+      $finish;
+    endfunction
+
+    function void send(word_t words[$], string name, int expected_result = -1, int pause_after = -1);
+      host_packet packet;
+      packet = new();
+      packet.words = words;
+      packet.name = name;
+      packet.expected_result = expected_result;
+      packet.pause_after = pause_after;
+      tx_queue.push_back(packet);
+    endfunction
+
+    function void send_word(word_t word, string name, int expected_result = -1);
+      word_t words[$];
+      words.push_back(word);
+      send(words, name, expected_result);
+    endfunction
+
+    // a configuration stream, split into packets by their length fields
+    function void send_stream(word_t words[$], string name);
+      int position;
+      position = 0;
+      while (position < words.size()) begin
+        word_t packet[$];
+        int length;
+        length = words[position][55:40];
+        if (position + length >= words.size())
+          abort($sformatf("%s: packet at word %0d runs past the end of the stream", name, position));
+        for (int w = 0; w <= length; w++)
+          packet.push_back(words[position + w]);
+        send(packet, $sformatf("%s packet at word %0d", name, position), RESULT_OK);
+        position += length + 1;
+      end
+    endfunction
+
+    function bit idle();
+      return tx_queue.size() == 0 && expect_q.size() == 0 && rx_words.size() == 0;
+    endfunction
+
+    function bit paused();
+      return tx_queue.size() != 0 && tx_queue[0].pause_after == tx_index && !tx_release;
+    endfunction
+
+    function word_t current_word();
+      return tx_queue[0].words[tx_index];
+    endfunction
+
+    // expected response of a packet that the design has taken whole
+    function void apply(host_packet packet);
+      word_t response[$];
+      host_expect expectation;
+      bit in_anneal;
+      in_anneal = model.annealing;
+      model.execute(packet.words, response);
+      if (packet.expected_result >= 0 && response[0][39:32] != 8'(packet.expected_result))
+        fail($sformatf("model gives result %0d for %s, the test expects %0d", response[0][39:32], packet.name, packet.expected_result));
+      expectation = new();
+      expectation.words = response;
+      expectation.name = packet.name;
+      if (in_anneal && response[0][63:56] == OP_READ_STATUS && response[0][39:32] == RESULT_OK) begin
+        expectation.status_in_anneal = 1;
+        expectation.total_sweeps = model.total_sweeps();
+        expectation.last_entry = model.last_entry;
+      end
+      expect_q.push_back(expectation);
+    endfunction
+
+    function void take_word();
+      host_packet packet;
+      if (tx_queue.size() == 0)
+        return;
+      packet = tx_queue[0];
+      if (tx_index == 0)
+        packet.executes = !core_window && !host_window;
+      tx_index++;
+      words_taken++;
+      if (tx_index == packet.words.size()) begin
+        void'(tx_queue.pop_front());
+        tx_index = 0;
+        tx_release = 0;
+        if (packet.executes && !packet.interrupted)
+          apply(packet);
+      end
+    endfunction
+
+    function void update_windows(logic ready, logic core_reset_n, logic host_reset_n);
+      if (core_window && !ready)
+        core_ready_fell = 1;
+      if (host_window && !ready)
+        host_ready_fell = 1;
+      if (core_window && core_ready_fell && core_reset_n && ready)
+        core_window = 0;
+      if (host_window && host_ready_fell && host_reset_n && ready)
+        host_window = 0;
+    endfunction
+
+    // the first edge with host_in_ready high after a reset
+    function bit first_ready_edge(logic ready, logic core_reset_n, logic host_reset_n);
+      return core_reset_n && host_reset_n && ready && (!core_window || core_ready_fell) && (!host_window || host_ready_fell);
+    endfunction
+
+    function bit same_status(word_t actual, host_expect expectation, logic busy);
+      word_t mask;
+      if (!expectation.status_in_anneal)
+        return actual == expectation.words[1];
+      // sweeps and entry move while the anneal runs
+      mask = ~64'h0000_003F_FFFF_0000;
+      if (actual[31:16] > expectation.total_sweeps || actual[37:32] > expectation.last_entry)
+        return 0;
+      if (busy !== 1'b1)
+        fail("a status read during an anneal was answered after the anneal ended");
+      return (actual & mask) == (expectation.words[1] & mask);
+    endfunction
+
+    function void compare_exact(word_t words[$], host_expect expectation, logic busy);
+      bit match;
+      bit status;
+      status = expectation.words[0][63:56] == OP_READ_STATUS && expectation.words[0][39:32] inside {RESULT_OK, RESULT_RESET};
+      match = words.size() == expectation.words.size();
+      for (int w = 0; match && w < words.size(); w++)
+        if (status && w == 1)
+          match = same_status(words[w], expectation, busy);
+        else
+          match = words[w] == expectation.words[w];
+      if (!match) begin
+        for (int w = 0; w < words.size() || w < expectation.words.size(); w++)
+          if (w >= words.size() || w >= expectation.words.size() || words[w] != expectation.words[w])
+            $display("  word %0d: design %h model %h", w,
+                     (w < words.size()) ? words[w] : 64'hx,
+                     (w < expectation.words.size()) ? expectation.words[w] : 64'hx);
+        fail($sformatf("response to %s differs from the model", expectation.name));
+      end
+    endfunction
+
+    // a response cut by a core reset carries zero words after the cut
+    function void compare_padded(word_t words[$], host_expect expectation);
+      bit cut;
+      cut = 0;
+      for (int w = 1; w < words.size(); w++) begin
+        if (!cut && words[w] == expectation.words[w])
+          continue;
+        if (words[w] == 64'd0) begin
+          cut = 1;
+          continue;
+        end
+        fail($sformatf("interrupted response to %s: word %0d is %h, the model gives %h and padding is 0",
+                       expectation.name, w, words[w], expectation.words[w]));
+        return;
+      end
+      if (cut)
+        padded_responses++;
+      if (must_pad && !cut && expectation.words[words.size() - 1] != 64'd0)
+        fail($sformatf("response to %s left whole although a core reset met it in mid-readout", expectation.name));
+      must_pad = 0;
+    endfunction
+
+    function void check_ports_idle(logic busy, logic done, logic error, logic core_reset_n);
+      if (expect_q.size() != 0 || tx_index != 0 || core_window || host_window || !core_reset_n)
+        return;
+      if (model.annealing && underrun_possible)
+        return;
+      if (error !== (|model.causes))
+        fail($sformatf("stat_error is %b, the model's error causes are %b", error, model.causes));
+      if (model.annealing)
+        return;
+      if (busy !== 1'b0)
+        fail("stat_busy high while no anneal or seeding runs");
+      if (done !== model.done)
+        fail($sformatf("stat_done is %b, expected %b", done, model.done));
+    endfunction
+
+    function void check_response(word_t words[$], logic busy, logic done, logic error, logic core_reset_n);
+      host_expect expectation;
+      forever begin
+        if (expect_q.size() == 0) begin
+          fail($sformatf("unexpected response, header %h", words[0]));
+          return;
+        end
+        expectation = expect_q[0];
+        if (expectation.droppable && words[0] != expectation.words[0]) begin
+          void'(expect_q.pop_front());
+          continue;
+        end
+        void'(expect_q.pop_front());
+        if (expectation.droppable)
+          compare_padded(words, expectation);
+        else
+          compare_exact(words, expectation, busy);
+        if (expectation.clears_reset_flag)
+          model.reset_flag = 0;
+        if (words[0][39:32] == RESULT_RESET)
+          reset_responses++;
+        break;
+      end
+      check_ports_idle(busy, done, error, core_reset_n);
+    endfunction
+
+    function void receive_word(word_t word, logic busy, logic done, logic error, logic core_reset_n);
+      rx_words.push_back(word);
+      if (rx_words.size() == 1) begin
+        rx_length = word[55:40];
+        if (expect_q.size() == 0)
+          fail($sformatf("unexpected response header %h", word));
+        else if (!expect_q[0].droppable && word != expect_q[0].words[0])
+          fail($sformatf("response header %h, the model gives %h for %s", word, expect_q[0].words[0], expect_q[0].name));
+      end
+      if (rx_words.size() == rx_length + 1) begin
+        check_response(rx_words, busy, done, error, core_reset_n);
+        rx_words.delete();
+      end
+    endfunction
+
+    // rst_n fell: the model resets and every outstanding response may be dropped or cut
+    function void core_reset();
+      word_t response[$];
+      host_expect reset_status;
+      core_window = 1;
+      core_ready_fell = 0;
+      if (tx_index > 0 && tx_queue.size() != 0)
+        tx_queue[0].interrupted = 1;
+      foreach (expect_q[i])
+        expect_q[i].droppable = 1;
+      must_pad = rx_words.size() > 0 && rx_words.size() + 8 < rx_length + 1;
+      model.core_reset();
+      model.reset_response(response);
+      reset_status = new();
+      reset_status.words = response;
+      reset_status.name = "core reset";
+      expect_q.push_back(reset_status);
+    endfunction
+
+    // host_rst_n fell: the host side starts afresh
+    function void host_reset();
+      host_window = 1;
+      host_ready_fell = 0;
+      tx_queue.delete();
+      tx_index = 0;
+      tx_release = 0;
+      expect_q.delete();
+      rx_words.delete();
+      must_pad = 0;
+    endfunction
+
+    // whether a reset status response follows the power-on reset is left open
+    function void expect_power_on_status();
+      host_expect reset_status;
+      reset_status = new();
+      reset_status.words.push_back(response_header(OP_READ_STATUS, 1, RESULT_RESET));
+      reset_status.words.push_back(model.status_word());
+      reset_status.name = "power-on reset status";
+      reset_status.droppable = 1;
+      reset_status.clears_reset_flag = 1;
+      expect_q.push_back(reset_status);
+    endfunction
+
   endclass
 
   // command words
@@ -80,6 +386,15 @@ package gsa_bench_pkg;
     return command_header(opcode, 0, 40'd0);
   endfunction
 
+  function automatic word_queue_t ramp_schedule(int start, int step);
+    word_t words[$];
+    logic [7:0] entries[$];
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++)
+      entries.push_back(8'((start + step * e > 255) ? 255 : start + step * e));
+    cmd_write_schedule(words, 0, entries);
+    return words;
+  endfunction
+
   // a two-colored problem, packed into lines as the interface document lays them out
   class gsa_problem;
 
@@ -138,13 +453,21 @@ package gsa_bench_pkg;
       return 256 + s;
     endfunction
 
-    // random symmetric couplings between color 0 spins and color 1 spins of the same or a neighbour tile
-    function void build_random(int degree, bit edge_splits);
+    function int random_coupling();
+      int coupling;
+      coupling = int'(random(31)) - 15;
+      return (coupling == 0) ? -16 : coupling;
+    endfunction
+
+    // couplings from every color 1 spin to color 0 spins of its own tile and of both neighbours, paired
+    // round robin so that every spin is gathered through every source group that can see it
+    function void build_random(bit edge_splits);
       for (int t = 0; t < TILES; t++) begin
         splits[t] = 40 + random(49);
         spins[t] = {random_word(), random_word(), random_word(), random_word()};
+        // small biases keep the updates random at a low inverse temperature
         for (int s = 0; s < TILE_SPINS; s++)
-          biases[t][s] = 8'(random(256));
+          biases[t][s] = 8'(int'(random(32)) - 16);
       end
       if (edge_splits) begin
         splits[4] = 0;
@@ -152,32 +475,38 @@ package gsa_bench_pkg;
         splits[15] = 127;
       end
       for (int t = 0; t < TILES; t++)
-        for (int s = 0; s < splits[t]; s++) begin
-          int edges;
-          edges = degree / 2 + random(degree + 1);
-          for (int k = 0; k < edges; k++) begin
-            int u;
-            int other;
+        for (int u = t - 1; u <= t + 1; u++) begin
+          int color_1_count;
+          int color_0_count;
+          int offset;
+          if (u < 0 || u >= TILES)
+            continue;
+          color_1_count = TILE_SPINS - splits[t];
+          color_0_count = splits[u];
+          if (color_1_count == 0 || color_0_count == 0)
+            continue;
+          offset = random(color_0_count);
+          for (int k = 0; k < ((color_1_count > color_0_count) ? color_1_count : color_0_count); k++) begin
+            int one;
+            int zero;
             int coupling;
-            u = t + int'(random(3)) - 1;
-            if (u < 0 || u >= TILES || splits[u] == TILE_SPINS)
-              continue;
-            other = splits[u] + random(TILE_SPINS - splits[u]);
-            coupling = int'(random(32)) - 16;
-            add_entry(t, s, index_from(t, u, other), coupling);
-            add_entry(u, other, index_from(u, t, s), coupling);
+            one = splits[t] + k % color_1_count;
+            zero = (k + offset) % color_0_count;
+            coupling = random_coupling();
+            add_entry(t, one, index_from(t, u, zero), coupling);
+            add_entry(u, zero, index_from(u, t, one), coupling);
           end
         end
-      // every spin needs a list: fill with entries that read a spin of 0
+      // entries that read a spin of 0 from tied halo inputs and indices above 383
       for (int t = 0; t < TILES; t++)
         for (int s = 0; s < TILE_SPINS; s++)
-          if (list_length[t][s] == 0) begin
+          if (list_length[t][s] == 0 || random(16) == 0) begin
             if (t == 0 && random(2) == 1)
-              add_entry(t, s, 128 + random(128), int'(random(32)) - 16);
+              add_entry(t, s, 128 + random(128), random_coupling());
             else if (t == TILES - 1 && random(2) == 1)
-              add_entry(t, s, 256 + random(128), int'(random(32)) - 16);
+              add_entry(t, s, 256 + random(128), random_coupling());
             else
-              add_entry(t, s, 384 + random(128), int'(random(32)) - 16);
+              add_entry(t, s, 384 + random(128), random_coupling());
           end
       pack();
     endfunction
@@ -262,6 +591,15 @@ package gsa_bench_pkg;
       end
       for (int t = 0; t < TILES; t++)
         cmd_write_biases(words, t, biases[t]);
+      for (int t = 0; t < TILES; t++)
+        cmd_write_spins(words, t, spins[t]);
+      for (int t = 0; t < TILES; t++)
+        words.push_back(cmd_write_split(t, splits[t]));
+      words.push_back(cmd_write_line_counts(n0, n1));
+    endfunction
+
+    // spins, splits and line counts, which a core reset clears
+    function void restore_stream(ref word_t words[$]);
       for (int t = 0; t < TILES; t++)
         cmd_write_spins(words, t, spins[t]);
       for (int t = 0; t < TILES; t++)

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package gsa_model_pkg;
 
   localparam int LANES = 8;
@@ -113,7 +115,7 @@ package gsa_model_pkg;
     function new();
       for (int k = 0; k < SCHEDULE_ENTRIES; k++)
         if (table_formula(k) != THRESHOLD[k])
-          $display("ERROR: threshold entry %0d is %0d, the formula gives %0d", k, THRESHOLD[k], table_formula(k));
+          $error("threshold entry %0d is %0d, the formula gives %0d", k, THRESHOLD[k], table_formula(k));
       for (int t = 0; t < TILES; t++) begin
         for (int a = 0; a < TILE_LINES; a++)
           lines[t][a] = '0;
@@ -125,7 +127,7 @@ package gsa_model_pkg;
       core_reset();
     endfunction
 
-    // state after a core reset, coupling lines, biases and generators kept
+    // state after a core reset, which keeps coupling lines, biases and generators
     function void core_reset();
       for (int t = 0; t < TILES; t++) begin
         spins[t] = '0;
@@ -369,8 +371,8 @@ package gsa_model_pkg;
       return 1'b0;
     endfunction
 
-    // one color phase of one tile; returns 1 when the pointer reached the color's end
-    function bit color_phase(int t, int color, logic [7:0] beta, logic [TILE_SPINS-1:0] before [TILES]);
+    // one color phase of one tile, 1 when the pointer reached the color's end
+    function bit color_phase(int t, int color, logic [7:0] beta, logic [TILE_SPINS-1:0] previous [TILES]);
       int unsigned acc;
       int unsigned ptr;
       int unsigned color_end;
@@ -396,7 +398,7 @@ package gsa_model_pkg;
           int product;
           lane_entry = lines[t][a][16 * i +: 16];
           coupling = int'($signed(lane_entry[13:9]));
-          product = gather(before, t, lane_entry[8:0]) ? coupling : -coupling;
+          product = gather(previous, t, lane_entry[8:0]) ? coupling : -coupling;
           running = (running + product) & 32'hFFF;
           last_end = lane_entry[14];
           if (lane_entry[14]) begin
@@ -424,10 +426,10 @@ package gsa_model_pkg;
 
     function void sweep(logic [7:0] beta);
       for (int color = 0; color < 2; color++) begin
-        logic [TILE_SPINS-1:0] before [TILES];
-        before = spins;
+        logic [TILE_SPINS-1:0] previous [TILES];
+        previous = spins;
         for (int t = 0; t < TILES; t++)
-          if (!color_phase(t, color, beta, before))
+          if (!color_phase(t, color, beta, previous))
             causes[CAUSE_UNDERRUN] = 1;
       end
     endfunction
@@ -464,25 +466,6 @@ package gsa_model_pkg;
           return a - first_line + 1;
       end
       return line_count;
-    endfunction
-
-    // entries of a tile's own lists of one color
-    function int unsigned own_entries(int t, int color);
-      int unsigned ptr;
-      int unsigned color_end;
-      int unsigned first_line;
-      int unsigned count;
-      ptr = (color == 0) ? 0 : splits[t];
-      color_end = (color == 0) ? splits[t] : TILE_SPINS;
-      first_line = (color == 0) ? 0 : n0;
-      count = 0;
-      for (int unsigned a = first_line; a < first_line + ((color == 0) ? n0 : n1); a++)
-        for (int i = 0; i < LANES; i++)
-          if (ptr < color_end) begin
-            count++;
-            ptr += lines[t][a][16 * i + 14];
-          end
-      return count;
     endfunction
 
   endclass
