@@ -18,28 +18,48 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_LIB_SLOW)
 
-# synthesis, at the slow corner, with the tile and the SRAMs as black boxes
+# Synthesis, at the slow corner. The tile and the SRAMs are black boxes given
+# by their Liberty views, so the tile's RTL is not read.
 export CLUSTER_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export VERILOG_FILES = $(CLUSTER_RTL) $(PROJECT_ROOT)/rtl/tile/gsa_tile.sv
+export VERILOG_FILES = $(CLUSTER_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = gsa_tile
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gsa_cluster.sdc
-export SIGNOFF_MODE ?= func
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# floorplan: a row of sixteen tiles, the SRAMs north of them and a control band
-export DIE_AREA = 0 0 1066.32 180
-export CORE_AREA = 2.16 2.16 1064.16 177.84
+# The stock adder map strings half adders into ripple chains: a 16-bit counter took
+# 880 ps. Without it, adders come from the carry-lookahead map.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Each column and each row stage keeps its own registers. Flat synthesis merges the
+# equal registers of columns at equal distance from the centre, so that one flop would
+# drive tiles at both ends of the row.
+CLUSTER_PAIRS := 0 1 2 3 4 5 6 7
+export SYNTH_KEEP_MODULES = $(foreach pair,$(CLUSTER_PAIRS), \
+  gsa_row_stage$$gsa_cluster.g_pair[$(pair)].u_row_stage \
+  $(foreach side,0 1,gsa_column$$gsa_cluster.g_pair[$(pair)].g_column[$(side)].u_column))
+
+# Floorplan: a row of sixteen tiles, the SRAMs north of them and a control band. The
+# die follows the tile's width, at a pitch on the 0.432 um macro grid, with rows of
+# about 16 um at both ends of the row.
 export TILE_X0 = 20.736
 export TILE_CHANNEL = 4.32
+TILE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(TILE_LEF))
+DIE_WIDTH := $(shell awk -v width=$(TILE_WIDTH) -v channel=$(TILE_CHANNEL) -v start=$(TILE_X0) \
+  'BEGIN {pitch = (int((width + channel) / 0.432 - 1e-6) + 1) * 0.432; \
+  printf "%.3f", start + 15 * pitch + width + 20.016}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) 180
+export CORE_AREA = 2.16 2.16 $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) - 2.16}') 177.84
 export SRAM_GAP = 5.13
 export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/tile_latency.tcl
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 
 # routing layers: top signals to M7, M8 and M9 for supply only
@@ -51,3 +71,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/connect.tcl
+
+# final report: grid analysis above M6
+export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/layer_rc.tcl

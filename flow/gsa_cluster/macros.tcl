@@ -24,15 +24,17 @@ proc master_size {name} {
 
 proc fix {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 }
 
 # tiles by index
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "gsa_tile"} continue
-  if {![regexp {u_tile\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-    error "tile [$inst getName] has no index"
+  set name [$inst getName]
+  if {![regexp {u_tile\\?\[(\d+)\\?\]$} $name -> index]
+      && ![regexp {\\?\[(\d+)\\?\]\.u_tile$} $name -> index]} {
+    error "tile $name has no index"
   }
   dict set tiles $index $inst
 }

@@ -17,7 +17,7 @@ set top_width 1.6
 set top_pitch 10.0
 proc first_offset {centre start width pitch} {
   set first [expr {$centre - 5.0 - floor(($centre - 5.0 - $start - $width / 2) / $pitch) * $pitch}]
-  return [expr {$first - $width / 2 - $start}]
+  return [expr {$first - $start}]
 }
 set m9_offset [first_offset $middle_x $core_x0 $top_width $top_pitch]
 set m8_offset [first_offset $middle_y $core_y0 $top_width $top_pitch]
@@ -30,9 +30,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \
-  -pitch $top_pitch -offset $m8_offset
+  -pitch $top_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \
-  -pitch $top_pitch -offset $m9_offset
+  -pitch $top_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -43,9 +43,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAMs: M5 straps across the M4 supply stripes, tied to M6 above
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+# SRAMs: seven strap pairs on M5 across the M4 supply stripes, clear of both
+# edges, tied to M6 above
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -grid_over_boundary \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.8
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

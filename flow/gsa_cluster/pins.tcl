@@ -14,10 +14,10 @@ place_port clk $pin_layer north [lindex $tracks $clock_index] $pin_depth
 
 # host stream to the west, core side to the east, nearest the clock first
 set west [concat host_clk host_rst_n {scan_in[8]} {scan_out[8]} host_in_valid host_in_ready \
-  [port_names host_in_data*]]
+  [port_names host_in_data]]
 set east [concat rst_n stat_busy stat_done stat_error scan_en test_mode \
-  [lrange [port_names scan_in*] 0 end-1] [lrange [port_names scan_out*] 0 end-1] \
-  host_out_valid host_out_ready [port_names host_out_data*]]
+  [lrange [port_names scan_in] 0 end-1] [lrange [port_names scan_out] 0 end-1] \
+  host_out_valid host_out_ready [port_names host_out_data]]
 
 set step 0
 foreach name $west {

@@ -85,20 +85,27 @@ foreach bit [dict keys $bits] {
   if {[string match halo_* $bit] && ![dict exists $pin_y $bit]} { error "$bit has no place on a side edge" }
 }
 
-# north pins on free M5 tracks, clock at the middle
-set group_order {spin_out cpl_line cpl_ rst_n scan_ test_mode stat_ cfg_}
-set north {}
-foreach prefix $group_order {
-  foreach bit [lsort -dictionary [dict keys $bits]] {
-    if {[string match halo_* $bit] || $bit eq "clk" || $bit in $north} continue
-    if {[string match $prefix* $bit]} { lappend north $bit }
+# North pins on free M5 tracks: the coupling line in the middle, its low half to the
+# west, spin readout outside it, the clock at the middle of the edge.
+set spins {}
+set lines {}
+set control {}
+foreach bit [lsort -dictionary [dict keys $bits]] {
+  if {[string match halo_* $bit] || $bit eq "clk"} continue
+  switch -glob $bit {
+    spin_out* { lappend spins $bit }
+    cpl_line* { lappend lines $bit }
+    default { lappend control $bit }
   }
 }
-foreach bit [dict keys $bits] {
-  if {![string match halo_* $bit] && $bit ne "clk" && $bit ni $north} { lappend north $bit }
-}
-set half [expr {[llength $north] / 2}]
-set north [concat [lrange $north 0 [expr {$half - 1}]] clk [lrange $north $half end]]
+set spins [lsort -command {apply {{a b} {expr {[bit_index $a] - [bit_index $b]}}}} $spins]
+set lines [lsort -command {apply {{a b} {expr {[bit_index $a] - [bit_index $b]}}}} $lines]
+set spin_half [expr {[llength $spins] / 2}]
+set line_half [expr {[llength $lines] / 2}]
+set control_half [expr {[llength $control] / 2}]
+set north [concat [lrange $spins 0 [expr {$spin_half - 1}]] [lrange $lines 0 [expr {$line_half - 1}]] \
+  [lrange $control 0 [expr {$control_half - 1}]] clk [lrange $control $control_half end] \
+  [lrange $lines $line_half end] [lrange $spins $spin_half end]]
 
 set free_tracks {}
 set track_count [expr {int(($width - $m5_offset) / $m5_pitch)}]
@@ -177,13 +184,15 @@ close $lef
 set period 1000.0
 set latency 250.0
 set input_hold -80.0
+# Scan chains link neighbouring tiles directly, so they share a period like the halo.
 set arcs {
   halo_*_out  {output 350}
   halo_*_in   {input 650}
+  scan_out    {output 350}
+  scan_in     {input 650}
   cpl_line    {input 400}
   spin_out    {output 500}
   stat_*      {output 500}
-  scan_out    {output 500}
   clk         {clock}
   *           {input 300}
 }
@@ -283,7 +292,6 @@ foreach {corner setting} $corners {
       set insertion [format %.1f [expr {$latency * $scale}]]
       foreach type {min_clock_tree_path max_clock_tree_path} {
         puts $lib "      timing () {
-        related_pin : \"clk\" ;
         timing_type : $type ;
         timing_sense : positive_unate ;
         cell_rise (scalar) {

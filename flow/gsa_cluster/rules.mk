@@ -1,0 +1,71 @@
+CLUSTER_FLOW := flow/gsa_cluster
+CLUSTER_BUILD := build/gsa_cluster
+CLUSTER_RESULTS := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/base
+CLUSTER_ESTIMATE := $(CLUSTER_BUILD)/tile_estimate
+CLUSTER_THREADS := 4
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQNx1 for the scan swap.
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CLUSTER_FLOW)/config.mk) \
+  WORK_HOME=$(abspath $(CLUSTER_BUILD)) \
+  NUM_CORES=$(CLUSTER_THREADS) \
+  DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+
+CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
+
+.PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
+  bumps-cluster check-floorplan-cluster
+
+# estimated tile views, until the tile's own are given by TILE_VIEWS
+tile-estimate-cluster: $(CLUSTER_ESTIMATE)/gsa_tile.lef
+
+$(CLUSTER_ESTIMATE)/gsa_tile.lef: rtl/tile/gsa_tile.sv $(CLUSTER_FLOW)/tile_estimate.tcl
+	mkdir -p $(CLUSTER_ESTIMATE)
+	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
+	  read_slang $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) --top gsa_tile; \
+	  hierarchy -top gsa_tile; blackbox gsa_tile; write_json $(CLUSTER_ESTIMATE)/ports.json"
+	tclsh $(CLUSTER_FLOW)/tile_estimate.tcl $(CLUSTER_ESTIMATE)/ports.json $(CLUSTER_ESTIMATE)
+
+# views of the tile's own latest database, for TILE_VIEWS=$(abspath $(CLUSTER_ABSTRACT))
+CLUSTER_ABSTRACT := $(CLUSTER_BUILD)/tile_abstract
+CLUSTER_TILE_RESULTS := build/gsa_tile/results/asap7/gsa_tile/base
+CLUSTER_TILE_ODB = $(lastword $(wildcard $(addprefix $(CLUSTER_TILE_RESULTS)/,3_place.odb 4_cts.odb 6_final.odb)))
+
+tile-views-cluster:
+	test -n "$(CLUSTER_TILE_ODB)"
+	for corner in ss tt ff; do \
+	  TILE_CORNER=$$corner TILE_VIEWS=$(CLUSTER_ABSTRACT) TILE_ODB=$(CLUSTER_TILE_ODB) \
+	    $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/tile_abstract_$$corner.log \
+	    $(CLUSTER_FLOW)/tile_abstract.tcl || exit 1; \
+	done
+
+synth-cluster: tile-estimate-cluster
+	$(CLUSTER_ORFS) synth
+	awk '/design hierarchy/ {found = 1} found && $$NF == "gsa_cluster" {print "gsa_cluster:", $$1, "cells with the 48 macros"; exit}' \
+	  $(CLUSTER_BUILD)/reports/asap7/gsa_cluster/base/synth_stat.txt
+
+floorplan-cluster: synth-cluster
+	$(CLUSTER_ORFS) floorplan
+
+place-cluster: floorplan-cluster
+	$(CLUSTER_ORFS) place
+	$(CLUSTER_REPORT)
+
+# placed timing at SS and a picture of the placed top
+CLUSTER_REPORT = $(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/report.tcl) \
+  RUN_LOG_NAME_STEM=3_report REPORT_FILE=$(abspath $(CLUSTER_BUILD)/place_timing.rpt) \
+  IMAGE_FILE=$(abspath $(CLUSTER_BUILD)/gsa_cluster_placed.png)
+
+report-cluster:
+	$(CLUSTER_REPORT)
+
+# IR sources at the bump positions, on the floorplan's grid
+bumps-cluster:
+	CLUSTER_RESULTS=$(CLUSTER_RESULTS) BUMPS_FILE=signoff/gsa_cluster.bumps.toml \
+	  $(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/bumps.log $(CLUSTER_FLOW)/bumps.tcl
+
+check-floorplan-cluster:
+	CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/check_floorplan.tcl
