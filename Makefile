@@ -2,10 +2,14 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS := 4
 SHELL := /bin/bash
 
+# yosys-abc can hang under a long TMPDIR when TERM is unset, as in CI
+export TMPDIR := /tmp
+
 # The platform file sets DONT_USE_CELLS, so only the command line can extend it. Flops without
-# a scan twin stay out, and synthesis maps no SLVT, which repair brings in where a path needs it.
+# a scan twin stay out. Synthesis maps logic to LVT alone, and repair brings in SLVT where a path
+# needs it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
 TILE := build/gsa_tile
 TILE_RESULTS := $(TILE)/results/asap7/gsa_tile/base
@@ -14,38 +18,57 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE)) NUM_CORES=$(THREADS)
 
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
-TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_CONFIG) constraints/gsa_tile.sdc
-TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) constraints/gsa_tile.sdc \
+TILE_SYNTH_INPUTS = $(TILE_RTL)
+TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v constraints/gsa_tile.sdc \
 	flow/gsa_tile/setup.tcl flow/gsa_tile/floorplan.tcl flow/gsa_tile/pdn.tcl \
 	flow/gsa_tile/scan_replace.tcl flow/lib/pins.tcl flow/lib/scan.tcl
-TILE_PLACE_INPUTS = $(TILE_RESULTS)/2_floorplan.odb flow/gsa_tile/scan_stitch.tcl
+TILE_PLACE_INPUTS = $(TILE_RESULTS)/2_floorplan.odb flow/gsa_tile/scan_stitch.tcl flow/lib/scan.tcl
+TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb constraints/gsa_tile.sdc flow/gsa_tile/clock.tcl \
+	flow/gsa_tile/clock_repair.tcl
+TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb
+TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb
 
-.PHONY: help synth-tile floorplan-tile place-tile timing-tile check-tile picture-tile early-tile clean-tile FORCE
+.PHONY: help synth-tile floorplan-tile place-tile cts-tile route-tile final-tile timing-tile check-tile \
+	picture-tile early-tile clean-tile FORCE
 
 help:
 	@echo "make synth-tile       synthesis of gsa_tile ($(TILE_RESULTS)/1_synth.odb)"
 	@echo "make floorplan-tile   die, pins, scan flops, taps and power grid (2_floorplan.odb)"
 	@echo "make place-tile       placement with scan chains, timing report, layout picture (3_place.odb)"
+	@echo "make cts-tile         clock tree, then timing repair against the tree's arrivals (4_cts.odb)"
+	@echo "make route-tile       global and detailed routing (5_route.odb)"
+	@echo "make final-tile       fill, final report and GDS (6_final.odb, 6_final.gds)"
 	@echo "make check-tile       floorplan and scan targets on the placed tile"
 	@echo "make early-tile       signoff --early on the placed tile ($(TILE)/early)"
 	@echo "make clean-tile       removes $(TILE)"
-	@echo "A stage runs again when the content of its inputs changes. Tools run on $(THREADS) threads."
+	@echo "make synth-cluster, floorplan-cluster, place-cluster and the rest of flow/gsa_cluster/rules.mk"
+	@echo "A tile stage runs again when the content of its inputs changes. Tools run on $(THREADS) threads."
 
-# Content stamps: a stamp's date moves only when the hash of its inputs and settings changes.
+# Content stamps: a stamp's date moves only when the hash of its inputs changes. Those are
+# files, the sections of the block's config.mk that the stage reads, and settings.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) && awk -v want='$(2)' '/^# /{section = substr($$0, 3)} index(" " want " ", " " section " ")' $(TILE_CONFIG) && echo '$(3)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(TILE)/stamps/synth: FORCE
-	$(call stamp,$(TILE_SYNTH_INPUTS),$(SYNTH_DONT_USE))
+	$(call stamp,$(TILE_SYNTH_INPUTS),design synthesis corners,$(SYNTH_DONT_USE))
 
 $(TILE)/stamps/floorplan: FORCE | $(TILE)/synth.done
-	$(call stamp,$(TILE_FLOORPLAN_INPUTS),$(DONT_USE))
+	$(call stamp,$(TILE_FLOORPLAN_INPUTS),design corners floorplan routing,$(DONT_USE))
 
 $(TILE)/stamps/place: FORCE | $(TILE)/floorplan.done
-	$(call stamp,$(TILE_PLACE_INPUTS),$(DONT_USE))
+	$(call stamp,$(TILE_PLACE_INPUTS),design corners placement routing,$(DONT_USE))
+
+$(TILE)/stamps/cts: FORCE | $(TILE)/place.done
+	$(call stamp,$(TILE_CTS_INPUTS),design corners clock tree routing,$(DONT_USE))
+
+$(TILE)/stamps/route: FORCE | $(TILE)/cts.done
+	$(call stamp,$(TILE_ROUTE_INPUTS),design corners routing,$(DONT_USE))
+
+$(TILE)/stamps/final: FORCE | $(TILE)/route.done
+	$(call stamp,$(TILE_FINAL_INPUTS),design corners routing,$(DONT_USE))
 
 $(TILE)/synth.done: $(TILE)/stamps/synth
 	test -n "$(wildcard rtl/tile/*.sv)"
@@ -54,12 +77,26 @@ $(TILE)/synth.done: $(TILE)/stamps/synth
 	$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth-report
 	touch $@
 
+# The constraints reach the flow at the floorplan, so that a change in them needs no new synthesis.
 $(TILE)/floorplan.done: $(TILE)/stamps/floorplan
+	cp constraints/gsa_tile.sdc $(TILE_RESULTS)/1_synth.sdc
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
 	touch $@
 
 $(TILE)/place.done: $(TILE)/stamps/place
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+	touch $@
+
+$(TILE)/cts.done: $(TILE)/stamps/cts
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	touch $@
+
+$(TILE)/route.done: $(TILE)/stamps/route
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	touch $@
+
+$(TILE)/final.done: $(TILE)/stamps/final
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 	touch $@
 
 synth-tile: $(TILE)/synth.done
@@ -68,18 +105,36 @@ floorplan-tile: $(TILE)/floorplan.done
 
 place-tile: $(TILE)/place.done timing-tile picture-tile
 
+cts-tile: $(TILE)/cts.done
+
+route-tile: $(TILE)/route.done
+
+final-tile: $(TILE)/final.done
+
 timing-tile: $(TILE)/place.done
-	DATABASE=$(TILE_RESULTS)/3_place.odb REPORT=$(TILE)/reports/place_timing.rpt \
-	openroad -threads $(THREADS) -no_init -exit flow/lib/timing_report.tcl
+	SIGNOFF_MODE=func $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/lib/timing_report.tcl) \
+		RUN_LOG_NAME_STEM=place_timing DATABASE=$(abspath $(TILE_RESULTS)/3_place.odb) \
+		REPORT_SDC=$(abspath constraints/gsa_tile.sdc) REPORT=$(abspath $(TILE)/reports/place_timing.rpt)
+	@sed -n '/^kind/,/^tns min/p' $(TILE)/reports/place_timing.rpt
+
+TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 picture-tile: $(TILE)/place.done
-	$(PYTHON_EXE) flow/lib/picture.py $(TILE_RESULTS)/3_place.odb $(TILE)/placed.png
+	openroad -threads $(THREADS) -no_init -exit \
+		<(echo "read_db $(TILE_RESULTS)/3_place.odb; write_def $(TILE)/placed.def")
+	klayout -zz -r flow/lib/picture.py -rd design=$(TILE)/placed.def -rd lefs="$(TILE_LEFS)" \
+		-rd png=$(TILE)/placed.png
 
 check-tile: $(TILE)/place.done
-	openroad -threads $(THREADS) -no_init -exit flow/check_floorplan.tcl $(TILE_RESULTS)/3_place.odb
+	DATABASE=$(TILE_RESULTS)/3_place.odb openroad -threads $(THREADS) -no_init -exit flow/check_floorplan.tcl
 
 early-tile: $(TILE)/place.done
 	signoff run signoff/gsa_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(TILE)/early
 
 clean-tile:
 	rm -rf $(TILE)
+
+# the cluster's own targets
+include $(wildcard flow/gsa_cluster/rules.mk)
+include flow/ci.mk

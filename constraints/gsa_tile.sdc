@@ -26,7 +26,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # Port budgets count from the registers' mean clock arrival. A sender guarantees 20 ps from

@@ -98,4 +98,4 @@ reason = "both resets are asserted asynchronously and released through a reset s
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops become scan flops and are stitched into the chains after placement, in place of the RTL's constant scan_out[8]"
+reason = "the top's own flops become scan flops after synthesis and are stitched after placement: chains 0 to 7 run on from tile 15's scan outputs through the clk flops to scan_out[7:0], and chain 8 runs through the host_clk flops from scan_in[8] to scan_out[8], in place of the RTL's constant"

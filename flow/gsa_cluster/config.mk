@@ -7,8 +7,10 @@ export DESIGN_NICKNAME = gsa_cluster
 export PLATFORM = asap7
 export NUM_CORES ?= 4
 
-# tile views: the estimate until the tile's own are given
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/gsa_cluster/tile_estimate
+# tile views: the tile's hand-off, else views of its latest database, else the estimate
+TILE_VIEW_CHOICES = $(PROJECT_ROOT)/build/gsa_tile/views $(PROJECT_ROOT)/build/gsa_cluster/tile_abstract \
+  $(PROJECT_ROOT)/build/gsa_cluster/tile_estimate
+export TILE_VIEWS ?= $(patsubst %/gsa_tile.lef,%,$(firstword $(wildcard $(addsuffix /gsa_tile.lef,$(TILE_VIEW_CHOICES)))))
 export TILE_LEF ?= $(TILE_VIEWS)/gsa_tile.lef
 export TILE_LIB_SLOW ?= $(TILE_VIEWS)/gsa_tile_ss.lib
 export TILE_LIB_FAST ?= $(TILE_VIEWS)/gsa_tile_ff.lib
@@ -17,6 +19,11 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_LIB_SLOW)
+
+# corners for repair after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_FAST)
 
 # Synthesis, at the slow corner. The tile and the SRAMs are black boxes given
 # by their Liberty views, so the tile's RTL is not read.
@@ -61,6 +68,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/tile_latency.tcl
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_replace.tcl
 
 # routing layers: top signals to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
@@ -71,7 +79,25 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/connect.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree: own trunk and delay lines, the builder's trees below the column taps
+export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/gsa_cluster.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 25
+export CLOCK_DELAY_STAGES = 10
+export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_FLOW)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 15
 
 # final report: grid analysis above M6
 export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/layer_rc.tcl
+
+# GDS: the tile's own where it has one, the SRAMs as the kit's empty cells
+TILE_GDS = $(wildcard $(PROJECT_ROOT)/build/gsa_tile/results/asap7/gsa_tile/base/6_final.gds)
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(TILE_GDS),fakeram.*,fakeram.*|gsa_tile)

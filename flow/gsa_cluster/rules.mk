@@ -17,7 +17,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 .PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
-  bumps-cluster check-floorplan-cluster
+  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster
 
 # estimated tile views, until the tile's own are given by TILE_VIEWS
 tile-estimate-cluster: $(CLUSTER_ESTIMATE)/gsa_tile.lef
@@ -69,3 +69,24 @@ bumps-cluster:
 
 check-floorplan-cluster:
 	CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/check_floorplan.tcl
+
+# Clock tree and repair, global route, detailed route and the final database with its GDS.
+# Each stage starts from the database of the one before.
+cts-cluster:
+	$(CLUSTER_ORFS) cts
+
+grt-cluster:
+	$(CLUSTER_ORFS) grt
+
+route-cluster:
+	$(CLUSTER_ORFS) route
+
+# repair on the routed database, in place of 5_route.odb; the router's own result stays as 5_3_fillcell.odb
+eco-cluster:
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_RESULTS)/5_route.odb
+
+final-cluster:
+	$(CLUSTER_ORFS) finish
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  IMAGE_FILE=$(abspath $(CLUSTER_BUILD)/gsa_cluster_routed.png)

@@ -35,19 +35,17 @@ for {set k 0} {$k < $::scan_chains} {incr k} {
 }
 
 # the rest from west to east, control near the clock
-set lanes [port_names {cpl_line[*]}]
-set half [expr {[llength $lanes] / 2}]
-set spins [port_names {spin_out[*]}]
-set names [concat \
-  [lrange $spins 0 63] [lrange $lanes 0 [expr {$half - 1}]] \
-  [port_names {cpl_beta[*]}] cpl_valid cpl_first cpl_color rst_n scan_en test_mode \
-  stat_active stat_complete cfg_valid [port_names {cfg_sel[*]}] [port_names {cfg_addr[*]}] \
-  [port_names {cfg_data[*]}] [lrange $lanes $half end] [lrange $spins 64 end]]
+lassign [halves [port_names cpl_line]] lanes_west lanes_east
+lassign [halves [port_names spin_out]] spins_west spins_east
+set names [concat $spins_west $lanes_west \
+  [port_names cpl_beta] cpl_valid cpl_first cpl_color rst_n scan_en test_mode \
+  stat_active stat_complete cfg_valid [port_names cfg_sel] [port_names cfg_addr] \
+  [port_names cfg_data] $lanes_east $spins_east]
 spread_ports $names [tracks_outside $tracks $taken] $::north_layer north $::pin_depth
 
 # halo, each east pin level with its west partner, spin 0 at the north end
 set rows [lreverse [edge_tracks $::side_layer west [expr {$core_y0 + 1}] [expr {$core_y1 - 1}]]]
-set count [llength [port_names {halo_west_in[*]}]]
+set count [llength [port_names halo_west_in]]
 set slots [expr {2 * $count}]
 for {set k 0} {$k < $count} {incr k} {
   set inward [lindex $rows [expr {int((2 * $k + 0.5) * [llength $rows] / $slots)}]]
@@ -58,6 +56,7 @@ for {set k 0} {$k < $count} {incr k} {
   place_port "halo_east_in\[$k\]" $::side_layer east $outward $::pin_depth
 }
 
+# every port has its place
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED}} {

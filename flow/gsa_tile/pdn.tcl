@@ -1,5 +1,6 @@
 source $::env(BLOCK_FLOW)/setup.tcl
 
+# supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -5,19 +5,24 @@ proc bus_index {name} {
   return -1
 }
 
-# port names that match a pattern, in bit order
-proc port_names {pattern} {
+# the bits of a port, in order
+proc port_names {base} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
-    if {[string match $pattern $name]} {
+    if {$name eq $base || [string first "$base\[" $name] == 0} {
       lappend found [list [bus_index $name] $name]
     }
   }
   if {![llength $found]} {
-    error "no port matches $pattern"
+    error "no port $base"
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc halves {names} {
+  set half [expr {[llength $names] / 2}]
+  list [lrange $names 0 [expr {$half - 1}]] [lrange $names $half end]
 }
 
 # track centres of a layer across an edge, in um, between low and high

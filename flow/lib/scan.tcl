@@ -61,20 +61,39 @@ proc output_net {inst} {
   error "[$inst getName] has no output"
 }
 
-# the net behind a scan input port, past the port buffer if there is one
-proc port_source {name} {
+# A port buffer beside the pin, placed inside the core for legalization to settle. Repair does
+# not buffer a net that a port drives, so the chain's first link needs one for its hold.
+proc port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# the buffered net behind a scan input port
+proc port_source {name index} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "scan_in_$index"]
     $bterm connect $net
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set net [output_net [[lindex $loads 0] getInst]]
+    return [output_net [[lindex $loads 0] getInst]]
   }
-  return $net
+  set buffer [port_buffer $bterm "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # removes a net that nothing reads, with the tie cells and buffers that drove it
@@ -98,14 +117,20 @@ proc remove_unread {net} {
   }
 }
 
-proc drive_port {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+# the scan output port, driven through its own buffer
+proc drive_port {name index net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
   if {$old ne "NULL"} {
     remove_unread $old
   }
+  set buffer [port_buffer $bterm "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set driven [odb::dbNet_create $block "scan_out_$index"]
+  [$buffer findITerm Y] connect $driven
+  $bterm connect $driven
 }
 
 # Chains are cut from the scan flops sorted west to east, in equal strips. Each runs from its
@@ -115,7 +140,7 @@ proc scan_stitch {chains} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend flops [list [$box xCenter] [$box yCenter] $inst]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
   }
   set total [llength $flops]
   set flops [lsort -integer -index 0 $flops]
@@ -125,7 +150,7 @@ proc scan_stitch {chains} {
     set middle [expr {[llength $strip] / 2}]
     set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$middle - 1}]]]
     set up [lsort -integer -index 1 [lrange $strip $middle end]]
-    set net [port_source "scan_in\[$k\]"]
+    set net [port_source "scan_in\[$k\]" $k]
     foreach entry [concat $down $up] {
       set inst [lindex $entry 2]
       set pin [$inst findITerm SI]
@@ -135,7 +160,7 @@ proc scan_stitch {chains} {
       $pin connect $net
       set net [output_net $inst]
     }
-    drive_port "scan_out\[$k\]" $net
+    drive_port "scan_out\[$k\]" $k $net
     lappend lengths [llength $strip]
   }
   return $lengths

@@ -489,9 +489,8 @@ module gsa_cluster #(
 
   // the sequencer counts the tile pipeline itself, so stat_active is left open
   /* verilator lint_off PINCONNECTEMPTY */
-  gsa_tile #(
-    .LANES (LANES)
-  ) u_tile [TILES-1:0] (
+  // the tile is hardened at its own LANES, which the top's must equal
+  gsa_tile u_tile [TILES-1:0] (
     .clk           (clk),
     .rst_n         (tile_rst_n),
     .cpl_line      (cpl_line),
