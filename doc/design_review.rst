@@ -32,7 +32,7 @@ bench run, test or flow run that covers the case.
      - serious
      - Those gates open on their own write enables. The lane pipeline's gate
        opens while lines are in flight.
-     - bench ``idle_writes``
+     - bench ``sweeps`` (first sweep after idle writes of biases, seeds and split)
    * - R3
      - With no gap between sweeps, the next sweep's first gathers miss the
        previous sweep's last updates.
@@ -60,13 +60,13 @@ bench run, test or flow run that covers the case.
      - serious
      - The reset is ORed into every gate enable but the bias file's, and lasts
        the distribution depth plus two cycles.
-     - bench ``mid_anneal_reset``, four-state reset simulation
+     - bench ``core_reset`` (reset in mid-anneal, then a new anneal), four-state reset simulation
    * - R7
      - 128 couplings of -16 on spins of 0 wrap the 12-bit field to -2,048.
      - serious
      - The offline tool refuses a spin whose coupling and bias magnitudes
        exceed 2,047. The hardware keeps the stated wrap.
-     - bench ``bound`` (cases at and past the bound), offline tool tests
+     - bench ``case`` on the ``bound`` and ``wrap`` cases, offline tool tests
    * - R8
      - A split or spin write during an anneal has no defined outcome.
      - minor
@@ -112,15 +112,15 @@ bench run, test or flow run that covers the case.
        (140 times 15.94 is 2,231).
      - serious
      - The scale keeps the whole 20-bit product and never wraps.
-     - bench ``bound``
+     - bench ``case`` on the ``bound`` case (field 2,047 at inverse temperatures up to 8.0)
    * - S3
      - A core reset ORed into the bias file's gates loads the configuration bus
        into every bias, although biases are said to survive.
      - serious
      - The bias gates leave the reset out, and bias write enables are 0 in
        reset.
-     - bench ``mid_anneal_reset`` (anneal after a core reset without
-       reloading biases)
+     - bench ``core_reset`` (anneal after a core reset without reloading
+       biases)
    * - S4
      - After a core reset in mid-response the host cannot tell the ``RESET``
        status word from spin data.

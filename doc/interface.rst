@@ -226,7 +226,10 @@ to 15.
      - ``START`` before a ``SEED`` has completed since the core reset
 
 Every code other than ``OK`` and ``RESET`` sets its error cause and
-``stat_error``. A refused command changes no state.
+``stat_error``. A refused command changes no state. A command that breaks
+several rules gets the first code in the order ``OPCODE``, ``LENGTH``,
+``ARGUMENT``, ``BUSY``, ``UNSEEDED``, so that a malformed command is reported
+as such whether or not an anneal runs.
 
 Status word
 -----------

@@ -215,8 +215,7 @@ package gsa_model_pkg;
       case (opcode)
         OP_WRITE_LINES: begin
           first = header[7:0];
-          length_ok = length >= LINE_WORDS && length % LINE_WORDS == 0 && length <= TILE_LINES * LINE_WORDS;
-          argument_ok = first + length / LINE_WORDS <= TILE_LINES;
+          length_ok = length >= LINE_WORDS && length % LINE_WORDS == 0 && first + length / LINE_WORDS <= TILE_LINES;
         end
         OP_READ_LINES: begin
           first = header[7:0];
@@ -237,8 +236,7 @@ package gsa_model_pkg;
         end
         OP_WRITE_SCHEDULE: begin
           first = header[5:0];
-          length_ok = length >= 1 && length <= SCHEDULE_ENTRIES / 8;
-          argument_ok = first + 8 * length <= SCHEDULE_ENTRIES;
+          length_ok = length >= 1 && first + 8 * length <= SCHEDULE_ENTRIES;
         end
         OP_SEED: length_ok = length == 0;
         OP_START: begin
@@ -259,12 +257,12 @@ package gsa_model_pkg;
         refuse(opcode, RESULT_LENGTH, response);
         return;
       end
-      if (annealing && refused_when_busy) begin
-        refuse(opcode, RESULT_BUSY, response);
-        return;
-      end
       if (!argument_ok) begin
         refuse(opcode, RESULT_ARGUMENT, response);
+        return;
+      end
+      if (annealing && refused_when_busy) begin
+        refuse(opcode, RESULT_BUSY, response);
         return;
       end
       if (opcode == OP_START && !seeded) begin

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Figures are at the
+slow corner (SS, 0.63 V, 100 C) unless a column says otherwise. Before the
+clock tree, clocks are ideal and hold figures only show the input minimums
+that the tree and hold repair must cover. A record of each run that decided
+something is linked from the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `tile-place-1 <tile_place.rst>`_
+     - uncommitted RTL
+     - tile, global and detailed placement
+     - +11.1
+     - 0
+     - -92.9 (ideal clock)
+     - not run
+     - not run
+     - 3,372 um2 cells, 54.7%
+   * - `tile-place-2 <tile_place.rst>`_
+     - 4af841c
+     - tile, global and detailed placement
+     - +49.9
+     - 0
+     - -83.1 (ideal clock)
+     - not run
+     - not run
+     - 3,392 um2 cells, 55.0%
+   * - `tile-cts-1 <tile_cts.rst>`_
+     - 4af841c
+     - tile, clock tree; hold repair stopped
+     - not read
+     - not read
+     - -108 (stopped)
+     - not run
+     - not run
+     - not read
+   * - `cluster-place-1 <cluster_place.rst>`_
+     - 5163884
+     - top, placement on an estimated tile
+     - -15.5
+     - -95.2
+     - not read
+     - not run
+     - not run
+     - 3,379 um2 own cells, die 1,066 x 180 um
+   * - `cluster-place-2 <cluster_place.rst>`_
+     - 4af841c
+     - top, placement on views of the placed tile
+     - +178.0
+     - 0
+     - not read
+     - not run
+     - not run
+     - 3,393 um2 own cells, die 1,094 x 180 um
+
+Function runs of the sign-off command (``--only``) have a table of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+   * - `function-1 <function.rst>`_
+     - bf47dbc
+     - cluster: lock, design, bench, mutants
+     - PARTIAL, all four passed; 11 bench runs pass; mutants 28 of 30 and 19
+       of 20 caught; sweep 156 cycles
