@@ -43,6 +43,13 @@ Parameters
      - 64
      - fixed
 
+``LANES`` was set from a trial synthesis of the tile in Yosys with LVT logic
+and ABC's delay script: 15,729 cells at 4 lanes, 26,288 at 8 and 37,808 at
+12, against the estimate of 24,000. Eight lanes come nearest,
+give 64 lines a color at degree 8 and so a 144-cycle sweep, and keep the
+segmented sum at eight terms. The flow's synthesis of the same RTL gives
+26,594 cells (run tile-place-2).
+
 Problem form
 ------------
 

@@ -8,6 +8,10 @@ sized from the first synthesis: 3,190 um2 of cells grown 15% for scan, tree and
 repair, plus taps, at 60%, gives 6,170 um2, laid out 59.35 x 103.95 um inside a
 61.506 x 106.11 um die.
 
+The lane count was set at the first synthesis. A trial synthesis in Yosys
+with ABC's delay script gave 15,729 cells at 4 lanes, 26,288 at 8 and 37,808
+at 12, so 8 lanes stand nearest the 24,000 estimate and stay.
+
 The first placement met setup by 11.1 ps. Its worst path ran from the line
 pointer into the banked bias file. The tile RTL was still being written, and
 tile-place-1 ran on a state of it that was never committed. The second
