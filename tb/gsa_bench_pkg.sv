@@ -548,6 +548,51 @@ package gsa_bench_pkg;
       pack();
     endfunction
 
+    // Every even spin's list ends on the last lane and sets the spin for
+    // certain at a high inverse temperature. Odd spins copy one neighbour
+    // spin. In odd tiles the split is 1, so the last lane writes spin 0 and
+    // spin 1 belongs to color 1, and the color 0 lists of the even tiles
+    // read that spin 1 from line 1 to line 32 of the same phase.
+    function void build_last_lane();
+      for (int t = 0; t < TILES; t++) begin
+        splits[t] = (t % 2 == 1) ? 1 : 64;
+        spins[t] = '0;
+        for (int s = 0; s < TILE_SPINS; s++) begin
+          biases[t][s] = (s % 2 == 0) ? 8'd127 : 8'd0;
+          list_length[t][s] = 0;
+        end
+      end
+      for (int t = 0; t < TILES; t++)
+        for (int color = 0; color < 2; color++) begin
+          int position;
+          int length;
+          int neighbour;
+          int spin;
+          position = 0;
+          for (int s = (color == 0) ? 0 : splits[t]; s < ((color == 0) ? splits[t] : TILE_SPINS); s++) begin
+            if (s % 2 == 0) begin
+              length = LANES - position;
+            end else begin
+              // the odd spin's first entry decides it, and the list ends one lane short
+              length = (LANES - 2 - position + LANES) % LANES + 1;
+              neighbour = (s % 4 == 1) ? t - 1 : t + 1;
+              if (t % 2 == 0)
+                spin = (color == 0) ? 1 : 0;
+              else
+                spin = s % 64;
+              if (neighbour < 0 || neighbour >= TILES)
+                add_entry(t, s, 384 + random(128), 15);
+              else
+                add_entry(t, s, index_from(t, neighbour, spin), 15);
+            end
+            while (list_length[t][s] < length)
+              add_entry(t, s, 384 + random(128), 0);
+            position = (position + length) % LANES;
+          end
+        end
+      pack();
+    endfunction
+
     function void pack();
       logic [15:0] stream [TILES][2][$];
       for (int t = 0; t < TILES; t++)

@@ -598,6 +598,7 @@ module gsa_tb;
   task automatic test_sweeps();
     gsa_problem problem;
     gsa_problem bound;
+    gsa_problem last_lane;
 
     power_on();
     problem = new(seed);
@@ -637,6 +638,22 @@ module gsa_tb;
       fail("the model found no underrun");
     board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS after underrun", RESULT_OK);
     wait_idle();
+    board.underrun_possible = 0;
+
+    // lists that end on the last lane, decided at the top of the temperature range
+    last_lane = new(seed + 29);
+    last_lane.build_last_lane();
+    load_problem(last_lane, "last-lane problem");
+    write_ramp_schedule(255, 0);
+    anneal_and_compare(1, 0, "sweep with lists ending on the last lane");
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < TILE_SPINS; s += 2)
+        if (board.model.spins[t][s] !== 1'b1)
+          fail($sformatf("the model leaves spin %0d of tile %0d at 0 in the last-lane problem", s, t));
+    for (int t = 0; t < TILES; t += 2)
+      for (int s = 1; s < 64; s += 2)
+        if (board.model.spins[t][s] !== 1'b0)
+          fail($sformatf("the model sets spin %0d of tile %0d in the last-lane problem", s, t));
   endtask
 
   task automatic test_workload();

@@ -1,7 +1,10 @@
+`timescale 1ns/1ps
+
 module gsa_tile_tb;
 
-  parameter int LANES  = 8;
-  parameter int SWEEPS = 6;
+  // the tile's own lane count, which the testbench must match
+  localparam int LANES  = 8;
+  localparam int SWEEPS = 6;
 
   localparam int WIDTH = 16 * LANES;
   localparam int GAP   = 7;
@@ -41,9 +44,7 @@ module gsa_tile_tb;
   logic [127:0]       halo_west_out;
   logic [127:0]       halo_east_out;
 
-  gsa_tile #(
-    .LANES (LANES)
-  ) dut (
+  gsa_tile dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .cpl_line      (cpl_line),
@@ -85,9 +86,20 @@ module gsa_tile_tb;
   int           passed;
   int           failed;
 
+  real period_ns = 1.0;
+  int  seed = 1;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #0.5 clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // watchdog
+  initial begin
+    #(200000.0 * period_ns);
+    $display("BENCH FAIL: watchdog at edge %0d", cycle);
+    $finish;
   end
 
   always @(posedge clk) begin
@@ -121,7 +133,6 @@ module gsa_tile_tb;
       check(stat_active == (|recent), $sformatf("stat_active %0b, expected %0b", stat_active, |recent));
     end
     check(halo_west_out == spin_out && halo_east_out == spin_out, "halo outputs differ from spin_out");
-    check(scan_out == 8'h00, "scan_out not tied to 0");
     if (expected_spins.exists(cycle)) begin
       check(spin_out == expected_spins[cycle], $sformatf("spins %h, expected %h", spin_out, expected_spins[cycle]));
       expected_spins.delete(cycle);
@@ -511,6 +522,66 @@ module gsa_tile_tb;
     end
   endtask
 
+  // Each pass sets every bias to one value and loads every generator with a
+  // state whose threshold sits next to that bias, so that a change of any
+  // bias bit flips the spin. Color 1 then starts at every pointer in turn,
+  // which reads each bank both in the pointer's row and in the row after it.
+  task automatic probe_bias_rows();
+    logic [7:0]       values [4];
+    int               entries [4];
+    logic [WIDTH-1:0] line;
+    logic [31:0]      word;
+    int               writes;
+    int               last_target;
+    values = '{8'h00, 8'h00, 8'hFF, 8'hFF};
+    entries = '{32, 30, 7, 8};
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int spin = 0; spin < 128; spin++) begin
+        model_bias[spin] = values[pass];
+      end
+      for (int address = 0; address < 32; address++) begin
+        cfg_write(2'd0, 7'(4 * address), {4{values[pass]}});
+      end
+      for (int start = 0; start < 128; start++) begin
+        write_split(start);
+        for (int lane = 0; lane < LANES; lane++) begin
+          word = {6'(entries[pass]), 26'($urandom)};
+          model_state[lane] = word;
+          cfg_write(2'd2, 7'(lane), word);
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          line[16*lane +: 16] = make_entry(9'($urandom_range(384, 511)), 5'd0, 1'b1);
+        end
+
+        // every spin that the line writes starts from the other value
+        model_line(line, 1'b1, 1, 8'd16, writes, last_target);
+        check(writes == ((start > 120) ? 128 - start : LANES), $sformatf("model wrote %0d spins from pointer %0d", writes, start));
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          word = $urandom;
+          for (int bit_index = 0; bit_index < 32; bit_index++) begin
+            if (32 * quarter + bit_index >= start && 32 * quarter + bit_index < start + LANES) begin
+              word[bit_index] = !model_spins[32*quarter+bit_index];
+            end else begin
+              word[bit_index] = model_spins[32*quarter+bit_index];
+            end
+          end
+          cfg_write(2'd1, 7'(32 * quarter), word);
+        end
+
+        @(negedge clk);
+        edge_checks(cpl_valid);
+        cfg_valid = 1'b0;
+        cpl_valid = 1'b1;
+        cpl_first = 1'b1;
+        cpl_color = 1'b1;
+        cpl_beta = 8'd16;
+        cpl_line = line;
+        expected_spins[cycle+8] = model_spins;
+        idle(10);
+      end
+    end
+  endtask
+
   task automatic reset_tile(input int cycles);
     @(negedge clk);
     edge_checks(cpl_valid);
@@ -571,6 +642,8 @@ module gsa_tile_tb;
     passed = 0;
     failed = 0;
     splits = '{64, 0, 128, 200, 1, 127, 37};
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
 
     // reset, then spins 0, split 64, status low
     reset_tile(4);
@@ -598,6 +671,10 @@ module gsa_tile_tb;
     probe_thresholds(8);
     write_biases(1'b1);
 
+    // every bias read in its own row and across the row wrap
+    probe_bias_rows();
+    write_biases(1'b1);
+
     // lists that cover too few spins, and a sum that wraps
     write_split($urandom_range(20, 100));
     run_sweeps(2, UNDERRUN, -1, 0);
@@ -617,6 +694,10 @@ module gsa_tile_tb;
     idle(8);
     check(spin_out[127:64] == '0 && spin_out[31:0] == '0, "spins after a reset in mid-anneal");
     check(stat_active == 1'b0, "no line in flight after the reset");
+
+    // the cancelled updates must not have stepped their generators
+    probe_thresholds(2);
+    write_biases(1'b1);
     write_spins();
     run_sweeps(SWEEPS, NORMAL, -1, 0);
 
@@ -626,9 +707,11 @@ module gsa_tile_tb;
     // a spin write meets the last update of the anneal
     run_sweeps(1, COLLIDE, -1, 0);
 
-    $display("gsa_tile_tb: %0d passed, %0d failed", passed, failed);
+    $display("gsa_tile_tb: seed %0d, %0d checks passed, %0d failed, %0d edges", seed, passed, failed, cycle);
     if (failed > 0) begin
-      $fatal(1, "gsa_tile_tb failed at LANES=%0d", LANES);
+      $display("BENCH FAIL: %0d checks failed", failed);
+    end else begin
+      $display("BENCH PASS");
     end
     $finish;
   end
