@@ -2,6 +2,9 @@
 # platform's average layer.
 set_wire_rc -clock -layer M5
 
+# hooks are sourced inside a procedure, and the procedures below share these
+global tiles pitch column_x0 trunk_y trunk_buffer
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
@@ -23,12 +26,7 @@ proc add_buffer {master name x y input} {
   return $output
 }
 
-proc center_x {iterm} {
-  set box [[$iterm getInst] getBBox]
-  ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-
-# column positions
+# tile clock pins and columns, west to east
 set tiles {}
 for {set index 0} {$index < 16} {incr index} {
   set tile [$block findInst "u_tile\\\[$index\\\]"]
@@ -37,8 +35,11 @@ for {set index 0} {$index < 16} {incr index} {
 }
 set pitch [expr {([lindex $tiles 15 2] - [lindex $tiles 0 2]) / 15.0}]
 set column_x0 [expr {[lindex $tiles 0 2] - $pitch / 2}]
-proc column_of {x} {
+
+proc column_of {iterm} {
   upvar #0 pitch pitch column_x0 column_x0
+  set box [[$iterm getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   expr {min(15, max(0, int(floor(($x - $column_x0) / $pitch))))}
 }
 
@@ -47,6 +48,7 @@ proc column_of {x} {
 set clock_net [[$block findBTerm clk] getNet]
 set ::sram_clock_pins {}
 set column_sinks [dict create]
+set column_gates [dict create]
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "gsa_tile"} {
@@ -54,22 +56,25 @@ foreach iterm [$clock_net getITerms] {
   } elseif {[$master getName] eq "fakeram_256x64"} {
     lappend ::sram_clock_pins $iterm
     $iterm disconnect
+  } elseif {[string match ICG* [$master getName]]} {
+    dict lappend column_gates [column_of $iterm] $iterm
+    $iterm disconnect
   } else {
-    dict lappend column_sinks [column_of [center_x $iterm]] $iterm
+    dict lappend column_sinks [column_of $iterm] $iterm
     $iterm disconnect
   }
 }
 
 # Trunk: a balanced binary tree along the control band from the clock pin, with a
-# repeater every 70 um at most, so that every column's tap lies the same number of
-# equal stages from the pin.
+# repeater every 140 um at most, so that every column's tap lies the same number of
+# equal stages from the pin. On M5 a BUFx12f stage is fastest per um at about that length.
 set trunk_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 6.0}]
 set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
 set root [add_buffer $trunk_buffer clk_trunk_root $root_x $trunk_y $clock_net]
 set ::clock_trunk_nets [list $root]
 
-proc branch {net from_x columns level} {
+proc branch {net from_x columns} {
   upvar #0 tiles tiles trunk_y trunk_y trunk_buffer trunk_buffer
   set sum 0.0
   foreach index $columns {
@@ -77,7 +82,7 @@ proc branch {net from_x columns level} {
   }
   set to_x [expr {$sum / [llength $columns]}]
   set name "clk_trunk_[lindex $columns 0]_[lindex $columns end]"
-  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / 70.0)))}]
+  set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / 140.0 - 0.01)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
     set net [add_buffer $trunk_buffer ${name}_$step $x $trunk_y $net]
@@ -87,18 +92,19 @@ proc branch {net from_x columns level} {
     return [list [list [lindex $columns 0] $net]]
   }
   set half [expr {[llength $columns] / 2}]
-  concat [branch $net $to_x [lrange $columns 0 [expr {$half - 1}]] [expr {$level + 1}]] \
-    [branch $net $to_x [lrange $columns $half end] [expr {$level + 1}]]
+  concat [branch $net $to_x [lrange $columns 0 [expr {$half - 1}]]] [branch $net $to_x [lrange $columns $half end]]
 }
 
 # the root's balance point is the row's middle, whatever the pin's offset
 set columns {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set middle [expr {([lindex $tiles 0 2] + [lindex $tiles 15 2]) / 2}]
-set taps [concat [branch $root $middle [lrange $columns 0 7] 1] [branch $root $middle [lrange $columns 8 15] 1]]
+set taps [concat [branch $root $middle [lrange $columns 0 7]] [branch $root $middle [lrange $columns 8 15]]]
 
-# Each tap drives its tile's clock pin through a strong buffer above the pin, and the
-# column's registers and SRAMs through a delay line. The line holds them to the
-# tile's register arrival, the tile's own insertion delay (about 250 ps) after its pin.
+# Each tap drives its tile's clock pin through a strong buffer right at the pin, whose
+# load is large, and the column's registers and SRAMs through a delay line. The line
+# holds them to the tile's register arrival, the tile's own insertion delay (about
+# 250 ps) after its pin. The clock gates leave the line early by the delay of a gate
+# and its own tree, so that gated and free registers are clocked together.
 set stages $::env(CLOCK_DELAY_STAGES)
 set tile_top [ord::dbu_to_microns [[[lindex $tiles 0 1] getBBox] yMax]]
 set ::column_clock_nets {}
@@ -106,7 +112,7 @@ foreach tap $taps {
   lassign $tap index net
   set tile [lindex $tiles $index 1]
   set x [lindex $tiles $index 2]
-  set pin_net [add_buffer $tile_buffer clk_tile_$index $x [expr {$tile_top + 10.0}] $net]
+  set pin_net [add_buffer $tile_buffer clk_tile_$index $x [expr {$tile_top + 1.0}] $net]
   [$tile findITerm clk] connect $pin_net
   lappend ::clock_trunk_nets $pin_net
 
@@ -124,6 +130,13 @@ foreach tap $taps {
     set y [expr {$trunk_y + ($sink_y - $trunk_y) * $stage / $stages}]
     set net [add_buffer $delay_buffer clk_delay_${index}_$stage $x $y $net]
     lappend ::clock_trunk_nets $net
+    if {$stage == $stages - $::env(CLOCK_GATE_ADVANCE) && [dict exists $column_gates $index]} {
+      set gates [add_buffer $trunk_buffer clk_gates_$index $sink_x $sink_y $net]
+      foreach iterm [dict get $column_gates $index] {
+        $iterm connect $gates
+      }
+      lappend ::column_clock_nets $gates
+    }
   }
   set column [add_buffer $trunk_buffer clk_column_$index $sink_x $sink_y $net]
   foreach iterm $sinks {

@@ -1,3 +1,5 @@
+source /opt/signoff/sdc.tcl
+
 # Clock arrivals at the tile pins, the SRAMs and the top's own registers, for each corner
 proc report_clock_arrival {file} {
   sta::worst_slack_cmd max

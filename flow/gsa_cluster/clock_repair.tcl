@@ -1,10 +1,10 @@
 source $::env(BLOCK_FLOW)/clock_arrival.tcl
 set block [ord::get_db_block]
 
-# Each SRAM joins the leaf net of its column's tree that is driven nearest its clock pin.
+# Each SRAM joins the leaf net of a column tree that is driven nearest its clock pin.
 set leaves [dict create]
 foreach net [$block getNets] {
-  if {![regexp {^clk_column_(\d+)$|^clknet_.*_clk_column_(\d+)$} [$net getName] -> first second]} continue
+  if {![regexp {^clk_column_\d+|^clknet_.*clk_column_\d+} [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set has_register 0
@@ -15,7 +15,7 @@ foreach net [$block getNets] {
     }
   }
   if {$has_register} {
-    dict lappend leaves "$first$second" $net
+    dict lappend leaves registers $net
   }
 }
 foreach iterm $::sram_clock_pins {
@@ -46,6 +46,7 @@ read_sdc $::env(CLUSTER_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_arrival $::env(REPORTS_DIR)/4_clock_arrival.rpt
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 repair_timing_helper
 detailed_placement

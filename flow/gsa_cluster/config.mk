@@ -20,7 +20,7 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_LIB_SLOW)
 
-# corners for repair after synthesis
+# corners for placement, the tree and repair
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB_FAST)
@@ -66,7 +66,6 @@ export FOOTPRINT_TCL = $(BLOCK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
-export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/tile_latency.tcl
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_replace.tcl
 
@@ -83,16 +82,17 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/connect.tcl
 export SKIP_REPORT_METRICS = 1
 
-# clock tree: own trunk and delay lines, the builder's trees below the column taps
+# clock tree: own trunk, a delay line to each column tap's tree of the builder's
 export CLUSTER_SDC = $(PROJECT_ROOT)/constraints/gsa_cluster.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 25
-export CLOCK_DELAY_STAGES = 10
+export CLOCK_DELAY_STAGES = 9
+export CLOCK_GATE_ADVANCE = 5
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # final report: grid analysis above M6
 export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/layer_rc.tcl

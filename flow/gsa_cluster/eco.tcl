@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design

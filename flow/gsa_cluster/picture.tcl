@@ -12,6 +12,7 @@ gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
   gui::set_display_controls {Shape Types/*} visible true
+  gui::set_display_controls {Misc/Detailed view} visible true
   gui::set_display_controls {Misc/Scale bar} visible true
   save_image -resolution 0.5 $::env(IMAGE_FILE)
 " false

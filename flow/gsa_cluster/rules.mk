@@ -17,7 +17,8 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 .PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
-  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster
+  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster \
+  stage-report-cluster
 
 # estimated tile views, until the tile's own are given by TILE_VIEWS
 tile-estimate-cluster: $(CLUSTER_ESTIMATE)/gsa_tile.lef
@@ -90,3 +91,8 @@ final-cluster:
 	$(CLUSTER_ORFS) finish
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 	  IMAGE_FILE=$(abspath $(CLUSTER_BUILD)/gsa_cluster_routed.png)
+
+# slack at SS and FF and clock arrivals of one stage's database, e.g. STAGE=4_cts
+stage-report-cluster:
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/stage_report.tcl) RUN_LOG_NAME_STEM=$(STAGE)_stage_report \
+	  STAGE=$(STAGE) REPORT_FILE=$(abspath $(CLUSTER_BUILD)/$(STAGE)_timing.rpt)

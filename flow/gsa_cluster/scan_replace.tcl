@@ -7,4 +7,3 @@ puts "$replaced flops replaced by scan flops"
 # The swap replaces registers that the constraints name, so they are read again.
 sta::clear_sta
 read_sdc $::env(CLUSTER_SDC)
-source $::env(BLOCK_FLOW)/tile_latency.tcl
