@@ -25,19 +25,23 @@ TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v constraints/gsa_tile.sdc \
 TILE_PLACE_INPUTS = $(TILE_RESULTS)/2_floorplan.odb flow/gsa_tile/scan_stitch.tcl flow/lib/scan.tcl
 TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb constraints/gsa_tile.sdc flow/gsa_tile/clock.tcl \
 	flow/gsa_tile/clock_repair.tcl
+TILE_HOLD_INPUTS = $(TILE_RESULTS)/4_1_cts.odb flow/gsa_tile/clock.tcl flow/gsa_tile/hold.tcl
 TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb
 TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb
+TILE_VIEWS_INPUTS = $(TILE_RESULTS)/6_final.odb constraints/gsa_tile.sdc flow/gsa_tile/views.tcl
 
-.PHONY: help synth-tile floorplan-tile place-tile cts-tile route-tile final-tile timing-tile check-tile \
-	picture-tile early-tile clean-tile FORCE
+.PHONY: help synth-tile floorplan-tile place-tile cts-tile hold-tile route-tile final-tile views-tile \
+	timing-tile report-tile check-tile picture-tile early-tile clean-tile FORCE
 
 help:
 	@echo "make synth-tile       synthesis of gsa_tile ($(TILE_RESULTS)/1_synth.odb)"
 	@echo "make floorplan-tile   die, pins, scan flops, taps and power grid (2_floorplan.odb)"
 	@echo "make place-tile       placement with scan chains, timing report, layout picture (3_place.odb)"
-	@echo "make cts-tile         clock tree, then timing repair against the tree's arrivals (4_cts.odb)"
+	@echo "make cts-tile         clock tree, then setup repair against the tree's arrivals (4_1_cts.odb)"
+	@echo "make hold-tile        hold repair at both corners (4_cts.odb)"
 	@echo "make route-tile       global and detailed routing (5_route.odb)"
-	@echo "make final-tile       fill, final report and GDS (6_final.odb, 6_final.gds)"
+	@echo "make final-tile       fill, final report, GDS and a picture (6_final.odb, 6_final.gds, routed.png)"
+	@echo "make views-tile       LEF, Liberty and SPEF for each corner, netlist and SDC ($(TILE)/views)"
 	@echo "make check-tile       floorplan and scan targets on the placed tile"
 	@echo "make early-tile       signoff --early on the placed tile ($(TILE)/early)"
 	@echo "make clean-tile       removes $(TILE)"
@@ -64,11 +68,17 @@ $(TILE)/stamps/place: FORCE | $(TILE)/floorplan.done
 $(TILE)/stamps/cts: FORCE | $(TILE)/place.done
 	$(call stamp,$(TILE_CTS_INPUTS),design corners clock tree routing,$(DONT_USE))
 
-$(TILE)/stamps/route: FORCE | $(TILE)/cts.done
-	$(call stamp,$(TILE_ROUTE_INPUTS),design corners routing,$(DONT_USE))
+$(TILE)/stamps/hold: FORCE | $(TILE)/cts.done
+	$(call stamp,$(TILE_HOLD_INPUTS),design corners clock tree hold routing,$(DONT_USE))
+
+$(TILE)/stamps/route: FORCE | $(TILE)/hold.done
+	$(call stamp,$(TILE_ROUTE_INPUTS),design corners hold routing global route detailed route,$(DONT_USE))
 
 $(TILE)/stamps/final: FORCE | $(TILE)/route.done
 	$(call stamp,$(TILE_FINAL_INPUTS),design corners routing,$(DONT_USE))
+
+$(TILE)/stamps/views: FORCE | $(TILE)/final.done
+	$(call stamp,$(TILE_VIEWS_INPUTS),design corners,)
 
 $(TILE)/synth.done: $(TILE)/stamps/synth
 	test -n "$(wildcard rtl/tile/*.sv)"
@@ -88,7 +98,12 @@ $(TILE)/place.done: $(TILE)/stamps/place
 	touch $@
 
 $(TILE)/cts.done: $(TILE)/stamps/cts
-	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts
+	touch $@
+
+$(TILE)/hold.done: $(TILE)/stamps/hold
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(abspath flow/gsa_tile/hold.tcl) \
+		RUN_LOG_NAME_STEM=4_2_hold
 	touch $@
 
 $(TILE)/route.done: $(TILE)/stamps/route
@@ -97,6 +112,18 @@ $(TILE)/route.done: $(TILE)/stamps/route
 
 $(TILE)/final.done: $(TILE)/stamps/final
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	openroad -threads $(THREADS) -no_init -exit \
+		<(echo "read_db $(TILE_RESULTS)/6_final.odb; write_def $(TILE)/routed.def")
+	klayout -zz -r flow/lib/picture.py -rd design=$(TILE)/routed.def -rd lefs="$(TILE_LEFS)" \
+		-rd png=$(TILE)/routed.png
+	touch $@
+
+# Each corner's views come from a session of its own.
+$(TILE)/views.done: $(TILE)/stamps/views
+	for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(TILE)/views) $(TILE_ORFS) run \
+			RUN_SCRIPT=$(abspath flow/gsa_tile/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 	touch $@
 
 synth-tile: $(TILE)/synth.done
@@ -107,15 +134,30 @@ place-tile: $(TILE)/place.done timing-tile picture-tile
 
 cts-tile: $(TILE)/cts.done
 
+hold-tile: $(TILE)/hold.done
+
 route-tile: $(TILE)/route.done
 
 final-tile: $(TILE)/final.done
+
+views-tile: $(TILE)/views.done
 
 timing-tile: $(TILE)/place.done
 	SIGNOFF_MODE=func $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/lib/timing_report.tcl) \
 		RUN_LOG_NAME_STEM=place_timing DATABASE=$(abspath $(TILE_RESULTS)/3_place.odb) \
 		REPORT_SDC=$(abspath constraints/gsa_tile.sdc) REPORT=$(abspath $(TILE)/reports/place_timing.rpt)
 	@sed -n '/^kind/,/^tns min/p' $(TILE)/reports/place_timing.rpt
+
+# timing, clock tree and cells of a later stage, with both modes' paths as the flow sees them:
+# STAGE=4_1_cts, 4_cts, 5_1_grt (placement estimates) or 5_route, 6_final (PARASITICS=extract)
+STAGE ?= 4_cts
+PARASITICS ?= placement
+report-tile:
+	REPORT_CLOCK_TREE=1 REPORT_PARASITICS=$(PARASITICS) $(TILE_ORFS) run \
+		RUN_SCRIPT=$(abspath flow/lib/timing_report.tcl) RUN_LOG_NAME_STEM=$(STAGE)_timing \
+		DATABASE=$(abspath $(TILE_RESULTS)/$(STAGE).odb) REPORT_SDC=$(abspath constraints/gsa_tile.sdc) \
+		REPORT=$(abspath $(TILE)/reports/$(STAGE)_timing.rpt)
+	@sed -n '/^kind/,/^hold fast/p' $(TILE)/reports/$(STAGE)_timing.rpt
 
 TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

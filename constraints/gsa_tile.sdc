@@ -26,7 +26,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set driven [all_inputs]
+# The block's timing views leave the clock port undriven, because write_timing_model
+# adds the driver's delay to every arc of the view.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
 set_load 3 [all_outputs]
 
 # Port budgets count from the registers' mean clock arrival. A sender guarantees 20 ps from

@@ -359,7 +359,9 @@ generator states.
    * - split
      - split write, or reset
    * - lane pipeline
-     - ``cpl_valid`` or any stage valid, or reset
+     - ``cpl_valid`` or any stage valid, or reset. Five gates share this
+       enable, each clocking a fifth of the pipeline, so that no gate drives
+       a thousand registers through a deep tree.
 
 Every gate takes ``scan_en`` or ``test_mode`` as its test enable. The tile
 registers ``rst_n`` once, so it enters and leaves reset one cycle after the

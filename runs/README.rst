@@ -64,6 +64,24 @@ something is linked from the first column.
      - not run
      - not run
      - 3,393 um2 own cells, die 1,094 x 180 um
+   * - `cluster-cts-1 <cluster_backend.rst>`_
+     - d22b6eb
+     - top, clock tree and repair
+     - -58.9
+     - -58.9
+     - +20.1 (SS), +0.5 (FF)
+     - not run
+     - not run
+     - about 31,500 own cells
+   * - `cluster-grt-1 <cluster_backend.rst>`_
+     - d22b6eb
+     - top, global route; detailed route unfinished
+     - -7.6
+     - -7.6
+     - +22.8 (SS), +8.4 (FF)
+     - 0
+     - not run
+     - about 32,600 own cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -44,3 +44,9 @@ input_ns = [-0.08, 0.4]
 what = "unread_input"
 names = ["cpl_line[15]", "cpl_line[31]", "cpl_line[47]", "cpl_line[63]", "cpl_line[79]", "cpl_line[95]", "cpl_line[111]", "cpl_line[127]"]
 reason = "bit 15 of every coupling entry is reserved and ignored by the tile"
+
+# the tile's own testbench: reads every bias bit across the row wrap and resets in mid-update
+[[extra_bench]]
+top = "gsa_tile_tb"
+files = ["tests/tile/gsa_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -35,15 +35,23 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 
 # clock tree
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/gsa_tile.sdc
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 25 -macro_clustering_size 12 -macro_clustering_max_diameter 60 \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+
+# hold
+export HOLD_SLACK_MARGIN = 5
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# global route
+export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/global_route.tcl

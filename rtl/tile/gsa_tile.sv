@@ -37,7 +37,10 @@ module gsa_tile #(
   logic                            split_clk;
   logic [7:0]                      split;
   logic                            pipeline_enable;
-  logic                            pipeline_clk;
+  logic                            entry_clk;
+  logic                            control_clk;
+  logic                            sum_clk;
+  logic [1:0]                      update_clk;
 
   logic                            entry_valid;
   logic                            entry_first;
@@ -103,18 +106,43 @@ module gsa_tile #(
     end
   end
 
-  // lane pipeline gate
+  // lane pipeline gates
   assign pipeline_enable = reset | cpl_valid | entry_valid | (|line_valid);
 
-  gsa_clock_gate u_pipeline_gate (
+  // the pipeline is split over several gates on one enable, because a single gate for
+  // its thousand registers put three buffer levels under it
+  gsa_clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (pipeline_enable),
     .test_enable (test_enable),
-    .gated_clk   (pipeline_clk)
+    .gated_clk   (entry_clk)
   );
 
+  gsa_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
+  gsa_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  for (genvar half = 0; half < 2; half++) begin : g_update_gate
+    gsa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pipeline_enable),
+      .test_enable (test_enable),
+      .gated_clk   (update_clk[half])
+    );
+  end
+
   // lane entry register
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge entry_clk) begin
     if (reset) begin
       entry_valid <= 1'b0;
     end else begin
@@ -122,7 +150,7 @@ module gsa_tile #(
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge entry_clk) begin
     entry_first <= cpl_first;
     entry_color <= cpl_color;
     entry_beta <= cpl_beta;
@@ -139,7 +167,7 @@ module gsa_tile #(
     .LANES (LANES)
   ) u_west (
     .clk          (clk),
-    .pipeline_clk (pipeline_clk),
+    .pipeline_clk (entry_clk),
     .reset        (reset),
     .halo_in      (halo_west_in),
     .index        (entry_index),
@@ -149,7 +177,7 @@ module gsa_tile #(
   gsa_tile_gather #(
     .LANES (LANES)
   ) u_local (
-    .clk      (pipeline_clk),
+    .clk      (entry_clk),
     .source   (spins),
     .index    (entry_index),
     .gathered (local_spin)
@@ -159,7 +187,7 @@ module gsa_tile #(
     .LANES (LANES)
   ) u_east (
     .clk          (clk),
-    .pipeline_clk (pipeline_clk),
+    .pipeline_clk (entry_clk),
     .reset        (reset),
     .halo_in      (halo_east_in),
     .index        (entry_index),
@@ -170,7 +198,7 @@ module gsa_tile #(
   gsa_tile_control #(
     .LANES (LANES)
   ) u_control (
-    .clk         (pipeline_clk),
+    .clk         (control_clk),
     .reset       (reset),
     .split       (split),
     .entry_valid (entry_valid),
@@ -194,7 +222,7 @@ module gsa_tile #(
     .LANES     (LANES),
     .SUM_WIDTH (SUM_WIDTH)
   ) u_accumulate (
-    .clk              (pipeline_clk),
+    .clk              (sum_clk),
     .reset            (reset),
     .entry_group      (entry_group),
     .entry_coupling   (entry_coupling),
@@ -213,7 +241,7 @@ module gsa_tile #(
     .LANES (LANES)
   ) u_bias_file (
     .clk          (clk),
-    .pipeline_clk (pipeline_clk),
+    .pipeline_clk (control_clk),
     .test_enable  (test_enable),
     .write_valid  (bias_write),
     .write_word   (cfg_addr[6:2]),
@@ -228,7 +256,7 @@ module gsa_tile #(
     gsa_tile_update #(
       .SUM_WIDTH (SUM_WIDTH)
     ) u_update (
-      .clk              (pipeline_clk),
+      .clk              (update_clk[2*lane/LANES]),
       .segment          (segment[lane]),
       .segment_open     (segment_open[lane]),
       .line_accumulator (line_accumulator),
