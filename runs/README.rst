@@ -37,6 +37,15 @@ something is linked from the first column.
      - not run
      - not run
      - 3,392 um2 cells, 55.0%
+   * - `tile-place-3 <tile_place.rst>`_
+     - f24e20c
+     - tile, placement in CI (clean clone), split pipeline gate
+     - +48.2
+     - 0
+     - -82.8 (ideal clock)
+     - not run
+     - not run
+     - 3,395 um2 cells, 55.0%
    * - `tile-cts-1 <tile_cts.rst>`_
      - 4af841c
      - tile, clock tree; hold repair stopped
@@ -46,6 +55,33 @@ something is linked from the first column.
      - not run
      - not run
      - not read
+   * - `tile-cts-2 <tile_backend.rst>`_
+     - f24e20c
+     - tile, clock tree with the split pipeline gate
+     - +18.5
+     - 0
+     - -107.8 (FF)
+     - not run
+     - not run
+     - 57.1%
+   * - `tile-hold-1 <tile_backend.rst>`_
+     - f24e20c
+     - tile, hold repair with delay cells
+     - +2.5
+     - 0
+     - -43.7 (FF), 355 endpoints
+     - not run
+     - not run
+     - 58.8%
+   * - `tile-grt-1 <tile_backend.rst>`_
+     - f24e20c
+     - tile, global route; detailed route stopped
+     - +12.7
+     - 0
+     - -43.7 (FF), 427 endpoints
+     - 0
+     - 9,566 router violations after pass 1
+     - 59.0%
    * - `cluster-place-1 <cluster_place.rst>`_
      - 5163884
      - top, placement on an estimated tile
@@ -97,3 +133,8 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - cluster: lock, design, bench, mutants
      - PARTIAL, all four passed; 11 bench runs pass; mutants 28 of 30 and 19
        of 20 caught; sweep 156 cycles
+   * - `function-2 <function.rst>`_
+     - f24e20c
+     - both levels: design, bench, coverage, mutants
+     - PARTIAL, all passed; mutants 29 of 30 and 19 of 20 (cluster), 28 of
+       30 and 20 of 20 (tile)

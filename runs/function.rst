@@ -22,3 +22,58 @@ neighbour's spin register (also reset), and a term that refuses configuration
 writes while the tile's registered reset holds, which the top never sends.
 The third, a lane-7 target decode bit in one tile's spin register, needs a
 list pattern that the bench does not draw. A test for it is still open.
+
+function-2
+==========
+
+The lane-7 survivor got a directed problem in the cluster bench (every even
+spin's list ends on lane 7 and sets the spin for certain at an inverse
+temperature of 255, and odd tiles have a split of 1 so that spin 1 is read in
+the same phase). The tile's own testbench joined the tile's sign-off as an
+extra bench, reading every bias bit across the bias file's row wrap and
+resetting in mid-update. ``signoff run --only lock,design,bench,coverage,mutants``
+then passed at both levels in the CI run of commit f24e20c from a clean clone
+(21 minutes for the whole of CI), with coverage of 99.0% of lines and 98.7%
+of branches at the cluster and 25.7 s of RTL simulation for all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - cluster, all
+     - 28 of 30
+     - 29 of 30
+   * - cluster, control
+     - 19 of 20
+     - 19 of 20
+   * - tile, all
+     - 27 of 30 (cluster bench alone)
+     - 28 of 30
+   * - tile, control
+     - 19 of 20
+     - 20 of 20
+
+Four survivors remain, and each was judged unobservable at its level by the
+argument below, not by a proof that finished.
+
+- The halo register's reset (a lost reset at the tile, one bit of the reset
+  constant at the cluster). A valid line at the gather stage in cycle c+1
+  needs a line entered in cycle c, so the tile was out of reset in cycle c-1,
+  and the halo bit it gathers was loaded from the neighbour in that cycle. No
+  valid line reads a halo value written under reset.
+- The reset term of ``cfg_accept`` in one tile, at the cluster level. The
+  column's ``cfg_valid`` register is cleared one cycle before the tile's
+  registered reset rises, and after the reset the host interface cannot
+  deliver a write within the tile's last reset cycle, because the ready
+  signal and the FIFO words cross two-flop synchronizers first. The tile
+  testbench catches the same mutant at the tile level.
+- The test enable of the accumulate stage's clock gate stuck at 1, at the
+  tile level. Whenever a line is in flight the gate is open, and the only
+  state carried between lines, the accumulator, waits for its valid flag. The
+  sign-off tool's proof ran out of time on it.
+
+At a release, extra benches do not count, so the tile level is then judged by
+the cluster bench alone, which leaves the bias file and generator mutants as
+survivors (the bars still hold at 90% and 95%).

@@ -59,5 +59,10 @@ constrained and sdc passing in both modes. The floorplan check passed, and
 failed as intended on a copy with one east halo pin moved by 0.096 um.
 Hold was not repaired, since clocks are ideal before the tree.
 
+tile-place-3 is the placement that CI made from a clean clone of commit
+f24e20c, after the lane pipeline gate was split in five. It met setup by
+48.2 ps with 27,113 cells (46 clock gates), the same figures as the
+back-end run's own placement of that RTL.
+
 .. image:: images/tile_placed.png
    :width: 240
