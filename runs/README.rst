@@ -138,3 +138,7 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - both levels: design, bench, coverage, mutants
      - PARTIAL, all passed; mutants 29 of 30 and 19 of 20 (cluster), 28 of
        30 and 20 of 20 (tile)
+   * - `hierarchy-1 <hierarchy_timing.rst>`_
+     - 11f7715
+     - project scripts: flat, boundary, clocks, SLVT, on stand-in inputs
+     - estimates only; SLVT 1.41% passes, boundary differs by up to 175 ps

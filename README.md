@@ -58,8 +58,10 @@ arrival; the top's clock trunk, which reaches the tile pins at 581 ps against
 345 ps planned; detailed routing, GDS and hand-off views at both levels;
 every sign-off run beyond `--only` and `--early`, so nothing is yet in
 `signoff/pending`; flat timing, the boundary comparison and the clock report
-(scripts in `scripts/timing`, run so far only on placement estimates, with no
-failing input on record yet) and the pin check on the routed tile; the IR drop; the scan shift simulation on the final
+(scripts in `scripts/timing`, each seen to fail on a bad input but run so
+far only on stand-in inputs with placement-estimated parasitics; on those,
+the tile's own views differ from flat timing by up to 175 ps, see run
+hierarchy-1) and the pin check on the routed tile; the IR drop; the scan shift simulation on the final
 netlists. Four mutants survive, each judged unobservable at its level in run
 function-2.
 
