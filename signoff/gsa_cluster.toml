@@ -1,6 +1,9 @@
 include = ["signoff/gsa_cluster.limits.toml", "signoff/gsa_cluster.bumps.toml"]
 design = "designs/gsa_cluster.json"
 
+# sixteen tiles read flat take the decks and timing past the default time-outs
+patience = 3
+
 [vars]
 tile_views = "build/gsa_tile/views"
 tile_results = "build/gsa_tile/results/asap7/gsa_tile/base"

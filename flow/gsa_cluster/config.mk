@@ -102,6 +102,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# clock ECO on the routed top: the plan's cluster skew and latency, less a margin
+export CLUSTER_SKEW_LIMIT = 100
+export CLUSTER_LATENCY_LIMIT = 595
+export CLOCK_ECO_MARGIN = 5
+export CLOCK_ECO_GAIN = 12
+export CLOCK_ECO_ROUNDS = 10
+
 # final report: grid analysis above M6
 export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/layer_rc.tcl
 

@@ -87,11 +87,14 @@ route-cluster:
 	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on the routed database, in place of 5_route.odb; the router's own result stays as
-# 5_3_fillcell.odb. CLUSTER_ECO is swap (threshold flavours, wires kept) or route.
+# 5_3_fillcell.odb. The clock cells of late registers take faster flavours first, then
+# CLUSTER_ECO repairs setup and hold: swap (threshold flavours, wires kept) or route.
 CLUSTER_ECO ?= swap
 eco-cluster:
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) RUN_LOG_NAME_STEM=5_4_eco_parasitics
-	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_$(CLUSTER_ECO).tcl) RUN_LOG_NAME_STEM=5_4_eco_$(CLUSTER_ECO)
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_clock.tcl) RUN_LOG_NAME_STEM=5_4_eco_clock
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_$(CLUSTER_ECO).tcl) RUN_LOG_NAME_STEM=5_4_eco_$(CLUSTER_ECO) \
+	  ECO_INPUT=5_4_eco_clock.odb
 	cp $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb $(CLUSTER_RESULTS)/5_route.odb
 
 final-cluster:

@@ -1,16 +1,27 @@
 # Swaps between threshold flavours on the routed database. The flavours of a cell share
 # footprint and pins, so every wire stays as routed and only the GDS is written again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$::env(RESULTS_DIR)/5_4_eco_swap.odb"}]
+set routed [expr {![string match 5_1_grt* $input]}]
+load_design $input [expr {$routed ? "5_route.sdc" : "5_1_grt.sdc"}]
 
 # function-mode constraints and the routed parasitics of each corner
 set sdc [expr {[info exists ::env(BLOCK_SDC)] ? $::env(BLOCK_SDC) : $::env(CLUSTER_SDC)}]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 sta::clear_sta
+# the input delays that the loaded SDC gave a reference pin went with the rest
+if {[namespace exists ::clock_arrival]} {
+  set ::clock_arrival::referenced {}
+}
 read_sdc $sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+if {$routed} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+  }
+} else {
+  estimate_parasitics -global_routing
 }
 
 set flavours {R L SL}
@@ -127,4 +138,4 @@ report_state "after setup"
 mend min fast 500 -1 max slow
 report_state after
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
+orfs_write_db $output
