@@ -127,8 +127,8 @@ if want scripts; then
     scripts/timing/boundary.sh $tile_views/gsa_tile_ss.lib $tile_views/gsa_tile_ff.lib $tile_run $cluster_run
   step clocks '^CHECK PASS' env OUT=$out/timing/clocks \
     scripts/timing/clocks.sh $tile_views/gsa_tile_ss.lib $tile_views/gsa_tile_ff.lib $tile_run $cluster_run
-  step slvt-tile '^CHECK PASS' scripts/timing/vt_share.sh $tile_run/layout/final.v
-  step slvt-cluster '^CHECK PASS' scripts/timing/vt_share.sh $cluster_run/layout/final.v $tile_run/layout/final.v
+  step slvt-tile '^CHECK PASS' env OUT=$out/timing/slvt_tile scripts/timing/vt_share.sh $tile_run/layout/final.v
+  step slvt-cluster '^CHECK PASS' env OUT=$out/timing/slvt_cluster scripts/timing/vt_share.sh $cluster_run/layout/final.v $tile_run/layout/final.v
 
   # pins and floorplan of the routed databases
   step pins-tile '^all checks passed' env DATABASE=$tile_odb ROUTED=1 \
@@ -137,9 +137,9 @@ if want scripts; then
     timeout 30m openroad -threads 4 -no_init -no_splash -exit flow/gsa_cluster/check_floorplan.tcl
 
   # simulations of the final netlists
-  step xcheck-cluster '^CHECK PASS' tests/xcheck/run.sh --netlist $cluster_run/layout/final.v $tile_run/layout/final.v
-  step scan-tile '^CHECK PASS' tests/scan/run.sh $tile_run/layout/final.v gsa_tile
-  step scan-cluster '^CHECK PASS' tests/scan/run.sh $cluster_run/layout/final.v gsa_cluster $tile_run/layout/final.v
+  step xcheck-cluster '^CHECK PASS' env XCHECK_OUT=$out/checks/xcheck tests/xcheck/run.sh --netlist $cluster_run/layout/final.v $tile_run/layout/final.v
+  step scan-tile '^CHECK PASS' env SCAN_OUT=$out/checks/scan_tile tests/scan/run.sh $tile_run/layout/final.v gsa_tile
+  step scan-cluster '^CHECK PASS' env SCAN_OUT=$out/checks/scan_cluster tests/scan/run.sh $cluster_run/layout/final.v gsa_cluster $tile_run/layout/final.v
 fi
 
 [ $dry_run = 1 ] || summarize

@@ -8,7 +8,7 @@ files=$(realpath "$@")
 tool=(tclsh)
 [[ "$files" == *.odb* ]] && tool=(openroad -no_init -no_splash -exit -threads 4)
 
-log=$root/build/timing/vt_share/vt_share.log
+log=$(realpath -m "${OUT:-$root/build/timing/vt_share}")/vt_share.log
 cd "$root"
 VT_FILES="$(echo $files)" run_tool "$log" 10m "${tool[@]}" "$timing_scripts/vt_share.tcl"
 grep -E '^(flavour|LVT|RVT|SLVT|total|left out)' "$log"

@@ -2,6 +2,7 @@
 # usage: tests/scan/run.sh NETLIST TOP [NETLIST...]
 # NETLIST is a gate-level Verilog netlist or an OpenROAD database (.odb); further netlists
 # hold the hardened blocks that TOP instantiates.
+# SCAN_OUT names the work folder, which is emptied first.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -29,7 +30,7 @@ for file in "$netlist" "${blocks[@]}"; do
 done
 
 name=$(basename "$netlist")
-work=build/checks/scan/$top.${name%.*}
+work=${SCAN_OUT:-build/checks/scan/$top.${name%.*}}
 rm -rf "$work"
 mkdir -p "$work"
 

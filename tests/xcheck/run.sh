@@ -3,6 +3,7 @@
 #        tests/xcheck/run.sh --patch FILE            RTL of a copy of rtl/ with FILE applied
 #        tests/xcheck/run.sh --netlist FILE...       gate-level gsa_cluster, with the gsa_tile netlist
 #                                                    when the tile is hardened
+#        XCHECK_OUT names the work folder, which is emptied first
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -57,7 +58,7 @@ for file in "${netlists[@]}"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
-work=build/checks/xcheck/$mode
+work=${XCHECK_OUT:-build/checks/xcheck/$mode}
 rm -rf "$work"
 mkdir -p "$work"
 
