@@ -42,7 +42,7 @@ help:
 	@echo "make cts-tile         clock tree, then setup repair against the tree's arrivals (4_1_cts.odb)"
 	@echo "make hold-tile        hold repair at both corners (4_cts.odb)"
 	@echo "make route-tile       global and detailed routing (5_3_fillcell.odb)"
-	@echo "make eco-tile         threshold swaps (or TILE_ECO=route: repair and routing) on the routed database (5_route.odb)"
+	@echo "make eco-tile         repair and routing (or TILE_ECO=swap: threshold swaps only) on the routed database (5_route.odb)"
 	@echo "make final-tile       fill, final report, GDS and a picture (6_final.odb, 6_final.gds, routed.png)"
 	@echo "make views-tile       LEF, Liberty and SPEF for each corner, netlist and SDC ($(TILE)/views)"
 	@echo "make check-tile       floorplan and scan targets on the placed tile"
@@ -80,10 +80,10 @@ $(TILE)/stamps/route: FORCE | $(TILE)/hold.done
 $(TILE)/stamps/eco: FORCE | $(TILE)/route.done
 	$(call stamp,$(TILE_ECO_INPUTS),design corners hold routing global route detailed route,$(DONT_USE) $(TILE_ECO))
 
-# The ECO swaps threshold flavours on the routed database (TILE_ECO=swap), which keeps
-# every wire. TILE_ECO=route repairs with new cells and routes again, but on the first
-# routed tile its detailed route met more spacing markers than it cleared (705, then 350).
-TILE_ECO ?= swap
+# The ECO repairs the routed database with new and resized cells and routes their nets
+# again (TILE_ECO=route). TILE_ECO=swap only swaps threshold flavours, which keeps every
+# wire but can neither add delay cells nor split a net.
+TILE_ECO ?= route
 $(TILE)/stamps/final: FORCE | $(TILE)/eco.done
 	$(call stamp,$(TILE_FINAL_INPUTS),design corners routing,$(DONT_USE))
 

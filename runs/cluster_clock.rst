@@ -151,3 +151,56 @@ against 595 ps. Detailed routing of this database has not been started.
 
 .. image:: images/cluster_grt3.png
    :width: 700
+
+Clock ECO, tried on the global route
+------------------------------------
+
+A walk back from the latest registers of cluster-grt-3 showed where their time
+goes. The trunk and the column roots are SLVT already, but below them the tree
+builder's buffers are RVT BUFx24 and the clock gates are RVT ICGx1, which take
+70 to 86 ps each into a BUFx24 input:
+
+.. code-block:: text
+
+   u_packet_decoder.g_split[8].split[3]/CLK                 611.4 ps
+     clkbuf_1_0__f_clk_gated_40       BUFx24_ASAP7_75t_R    602.5
+     clkbuf_0_clk_gated_40            BUFx24_ASAP7_75t_R    567.2
+     u_packet_decoder.g_split[8].u_gate.u_icg  ICGx1_ASAP7_75t_R  496.5
+     clkbuf_3_4__f_clk_gates_8_net    BUFx24_ASAP7_75t_R    410.4
+     clk_gates_8                      BUFx16f_ASAP7_75t_SL  319.5
+
+The late registers are few groups: the output FIFO words (473 registers at 556
+to 564 ps), the bus gates of row stages 4 and 5 (122 at 557 to 594 ps) and one
+split register of the packet decoder (8 at 611 ps). ``eco_clock.tcl`` now runs
+first in the top's ECO stage. It takes the window that the tile registers
+leave (from the tile pins' arrivals and the views' clock tree paths, less 5 ps
+at each end) and, round by round, gives the nearest clock cell of each late
+register the next faster flavour, unless a register below that cell would then
+fall out of the window's early end. The flavours share footprint and pins, so
+the routed wires stay.
+
+On the global route of cluster-grt-3 (estimates from the guides, made again
+after each round), the trial ran eight rounds and 225 swaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Window (ps)
+     - Top registers and SRAMs before (ps)
+     - After (ps)
+   * - SS
+     - 451.3 to 542.6
+     - 473.5 to 611.4, 1,048 late
+     - 458.4 to 544.7, 2 late (SRAM clock pins)
+   * - FF
+     - 299.8 to 421.9
+     - 315.5 to 423.7, 2 late
+     - 315.5 to 409.9
+
+Setup at SS fell to -28.8 ps and hold at FF to -1.9 ps in the same session.
+The threshold-swap ECO that follows mended setup on an earlier trial database
+(six rounds) from -17.2 to -1.1 ps and left hold at -1.5 ps, on the guides'
+estimates. The two SRAMs of column 0 stay 2 ps late, since only the column's
+delay line could still be swapped, and that would take its registers out of
+the early end. The routed figures come from the ECO on the detailed route.

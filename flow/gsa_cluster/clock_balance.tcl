@@ -109,7 +109,7 @@ for {set round 0} {$round < 2} {incr round} {
     set count [expr {$round == 0 ? int(floor($steps)) : int(round($steps))}]
     if {$count <= 0} continue
     set iterm [sta::sta_to_db_pin $root]
-    pad_clock $iterm $count clk_pad_${round}_[[$iterm getInst] getName]
+    pad_clock $iterm $count clk_pad_${round}_[string map {/ _} [[$iterm getInst] getName]]
     incr padded $count
   }
   estimate_parasitics -placement

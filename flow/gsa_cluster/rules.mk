@@ -91,8 +91,11 @@ route-cluster:
 # CLUSTER_ECO repairs setup and hold: swap (threshold flavours, wires kept) or route.
 CLUSTER_ECO ?= swap
 eco-cluster:
-	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) RUN_LOG_NAME_STEM=5_4_eco_parasitics
-	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_clock.tcl) RUN_LOG_NAME_STEM=5_4_eco_clock
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_names.tcl) RUN_LOG_NAME_STEM=5_4_eco_names
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) RUN_LOG_NAME_STEM=5_4_eco_parasitics \
+	  ECO_INPUT=5_4_eco_names.odb
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_clock.tcl) RUN_LOG_NAME_STEM=5_4_eco_clock \
+	  ECO_INPUT=5_4_eco_names.odb
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_$(CLUSTER_ECO).tcl) RUN_LOG_NAME_STEM=5_4_eco_$(CLUSTER_ECO) \
 	  ECO_INPUT=5_4_eco_clock.odb
 	cp $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb $(CLUSTER_RESULTS)/5_route.odb
