@@ -14,7 +14,9 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 TILE := build/gsa_tile
 TILE_RESULTS := $(TILE)/results/asap7/gsa_tile/base
 TILE_CONFIG := flow/gsa_tile/config.mk
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's synthesis rule has two targets, which make -j runs twice side by side, and
+# both runs write mem.json. The flow's steps therefore run one at a time.
+TILE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE)) NUM_CORES=$(THREADS)
 
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))

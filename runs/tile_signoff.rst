@@ -121,5 +121,98 @@ The project's own checks on the final tile (tile-checks-1) all passed:
    CHECK PASS view agrees with the netlist, worst -0.5 ps (SS cfg_addr[4] rise setup), limit 30 ps
    CHECK PASS view agrees with the netlist, worst -0.5 ps (FF cfg_addr[4] rise setup), limit 30 ps
 
+Rerouting ECO
+-------------
+
+tile-eco-5 made the rerouting ECO clean, and it is now the tile's default
+(``TILE_ECO=route``). Its first pass, run again from a saved database, left
+1,068 markers, which had three causes:
+
+- With wires in the database, the router's first three passes never rip up a
+  net that has them. 182 of 210 new or resized cells lay under M2 wires or V1
+  and V2 vias of untouched nets, and 489 markers stood between a rerouted net
+  and an untouched one.
+- On reading, the router puts the tree's non-default rule on every via of a
+  clock net, also on the pin vias it had tapered to the default rule. At double
+  spacing these met the M1 and M2 rails (about 340 markers, all 142 on M1).
+- tile-eco-3 was stopped after pass 2, before the first pass that may rip up
+  routed nets.
+
+The SS output setup miss came from the reference register of the port budgets.
+The database's SDC fixes the register chosen when the tree was built, which on
+the routed tile arrives 3.6 ps after the mean at SS, while sign-off takes the
+register nearest each corner's mean. Reading the SDC again after the routed
+parasitics picks a register within 0.1 ps of the mean at both corners, and the
+flow then agrees with sign-off within 0.6 ps.
+
+``flow/lib/eco_route.tcl`` now repairs slew with a 20 ps margin (net3238 went
+from 78 loads to 14 and buffers), setup at SS with a 5 ps margin, and hold at
+FF. Each halo register short of the hold margin gets a buffer at its D pin,
+which is made slower (HB1, HB2, HB3) until hold is met or SS setup would fall
+under its margin: 129 BUFx2, 6 HB2 and 1 HB1. Unchanged cells are locked
+during legalization. A net is routed again when its pins, cells or places
+changed, or when its M2 wires or V1 and V2 vias lie over a changed cell (985
+nets, 569 of them for that reason alone). The clock rules come off for the
+route and go back after it. 199 cells were added, 1 removed and 11 resized.
+
+.. code-block:: text
+
+   eco: 136 halo inputs with a delay cell
+   worst slack max 5.28      (before the route; -11.34 before the repair)
+   worst slack min 2.99      (-10.05)
+   markers by pass: 4042, 154, 65, 4, 4, 0
+
+The ECO took 36 minutes on 4 threads (detailed route about 27), a second run
+gave a byte-identical database, and the final stage and views another 10. The
+views agree with the netlist within 0.5 ps at SS and FF. Sign-off of slack,
+electrical and drc on a copy of the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Swap ECO (tile-signoff-2)
+     - Rerouting ECO (tile-eco-5)
+   * - output setup, SS
+     - -3.5 ps, 4 of 394 endpoints
+     - +5.8 ps
+   * - hold, FF
+     - -6.3 ps, 45 of 5,570 endpoints
+     - +2.9 ps
+   * - setup, SS
+     - +4.4 ps
+     - +2.9 ps
+   * - output hold, FF
+     - +5.5 ps
+     - +4.1 ps
+   * - slew, SS / FF
+     - 19 / 38 pins over, worst 0.324 / 0.350 ns
+     - 0 over, worst 0.264 / 0.238 ns
+   * - drc
+     - 0
+     - 0
+
+The margins are thin: FF hold and SS setup are both 2.9 ps, and hold inside the
+tile may read a few ps worse in flat timing at the top.
+
+Sign-off after the rerouting ECO
+--------------------------------
+
+tile-signoff-4 ran the whole command on the database of tile-eco-5 (commit
+b96e210, 25 minutes with 6 jobs, beside the top's sign-off run), with the
+pending list empty and ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed        (36 of 77 windows; 9767 stock markers)
+   PASS  ir           2 of 2 items passed        (0.24%)
+   PASS  mutants      2 of 2 items passed        (93.3% of all, 100% of control mutants)
+   figures: setup_slack_ns=0.002899 hold_slack_ns=0.002913 cell_area_um2=3629.1 utilisation_pct=59.4
+            clock_latency_ns=0.2108 clock_skew_ns=0.0600 clock_slew_ps=32.4 power_mw=3.457
+   SIGNOFF PASS gsa_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
 .. image:: images/tile_routed.png
    :width: 300

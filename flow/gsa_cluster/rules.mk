@@ -8,7 +8,7 @@ CLUSTER_THREADS := 4
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+CLUSTER_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CLUSTER_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(CLUSTER_BUILD)) \
   NUM_CORES=$(CLUSTER_THREADS) \

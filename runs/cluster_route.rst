@@ -1,0 +1,83 @@
+cluster-route-2 and cluster-eco-1
+=================================
+
+The top was routed from the global route of cluster-grt-3 (commit 502e56b, the
+tile's hand-off views of tile-signoff-2) on 8 threads. Detailed routing took
+2 hours 48 minutes and ended with no marker. Its peak memory was 16.6 GB.
+
+.. code-block:: text
+
+   pass   markers   minutes
+   0       12,709     52.5
+   1        1,754     65.6
+   2        1,123     26.9
+   3           23     15.1
+   4 to 6    1, 1, 0   2.2
+
+Most markers of the first pass were on M2 (3,120 end-of-line keep-out, 1,132
+shorts), at the SRAMs' input pins, where hold repair had placed about 5,000
+buffers. Wire length is 562 mm, of which 125 mm on M6 and 3.7 mm on M7.
+
+ECO
+---
+
+The extracted parasitics of the routed top showed hold at FF worse than the
+global route's estimate: 370 endpoints missed, the worst by 16.6 ps (the output
+FIFO's words and the packet decoder's split registers). The clock tree
+reached the tile pins at 253.5 to 293.4 ps at SS, a spread of 40.0 ps where the
+global route had shown 18.2 ps. Tiles 8 to 11 are 20 to 35 ps later than the
+rest. The top's registers arrived at 417.2 to 559.1 ps.
+
+``eco-cluster`` now runs four steps on the router's database:
+
+- ``eco_names.tcl`` renames the one pad buffer (and its net) whose name held the
+  '/' of a clock gate inside a kept module. The parasitics readers took it for
+  a hierarchy divider and left that net without parasitics.
+- ``eco_parasitics.tcl`` extracts the routed parasitics in a session of its own
+  (1.5 minutes).
+- ``eco_clock.tcl`` swaps clock cells of late registers to faster flavours
+  (6 minutes, 10 rounds, 393 swaps).
+- ``eco_swap.tcl`` swaps data cells for slew, setup and hold (2 minutes, 12
+  swaps).
+
+.. code-block:: text
+
+   clock eco: slow tile registers 401.9 to 522.4 ps, top registers wanted within 427.4 to 496.9 ps
+   clock eco before: slow 417.2 to 559.1 ps, 1571 late, 22 early
+   clock eco round 9, 3 swaps: slow 417.2 to 509.2 ps, 2 late, 22 early
+   clock eco: setup 15.3 ps at SS, hold -12.3 ps at FF
+   eco swap after: setup 15.3 ps at SS, hold -12.1 ps at FF, 12 swaps
+
+.. list-table:: Clock arrivals at SS (FF), ps, in the ECO's own timing
+   :header-rows: 1
+
+   * - Sinks
+     - Router's database
+     - After the ECO
+   * - 4,941 top registers
+     - 417.2 to 559.1 (277.6 to 379.5)
+     - 417.2 to 496.9 (277.6 to 357.9)
+   * - 32 SRAM clock pins
+     - 450.2 to 533.4
+     - 450.2 to 509.2
+   * - 16 tile clock pins
+     - 253.5 to 293.4 (190.2 to 228.9)
+     - unchanged
+
+The clock ECO left 32 hold misses at FF, worst -12.1 ps, against 370 before
+it. Most are the row stages' bus registers into the SRAMs' write data
+(``g_pair[5].u_row_stage/bus_data_out[22]`` to
+``g_pair[5].g_column[1].u_column/g_ram[0].u_ram.u_ram/wd_in[22]``) and scan
+inputs of the packet decoder. Their data cells are at the slowest flavour, so
+they need delay cells and the rerouting ECO, which has not been run on the
+top. The 22 early registers (417.2 ps) lie 10 ps before the window, which the
+swaps cannot move. With the tile pins 40 ps apart, the tile registers alone
+span 401.9 to 522.4 ps by the views, more than the 100 ps of cluster skew.
+
+The final stage (fill, report, GDS merged with the tile's GDS of tile-eco-5)
+took 10 minutes. Its report reads 8.14% of static drop at SS, with the flow's
+stock bump pattern of 140 um pitch in place of the bumps of the floorplan; the
+sign-off figure is in the top's sign-off run.
+
+.. image:: images/cluster_routed.png
+   :width: 700
