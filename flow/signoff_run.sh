@@ -30,6 +30,8 @@ cluster_run=${SIGNOFF_CLUSTER_RUN:-$out/gsa_cluster}
 tile_views=${SIGNOFF_TILE_VIEWS:-build/gsa_tile/views}
 tile_odb=${SIGNOFF_TILE_ODB:-build/gsa_tile/results/asap7/gsa_tile/base/6_final.odb}
 cluster_odb=${SIGNOFF_CLUSTER_ODB:-build/gsa_cluster/results/asap7/gsa_cluster/base/6_final.odb}
+tile_gds=${SIGNOFF_TILE_GDS:-build/gsa_tile/results/asap7/gsa_tile/base/6_final.gds}
+cluster_gds=${SIGNOFF_CLUSTER_GDS:-build/gsa_cluster/results/asap7/gsa_cluster/base/6_final.gds}
 logs=$out/logs
 records=$out/steps.tsv
 stopped=
@@ -104,7 +106,7 @@ fi
 
 # tile to GDS and views, then the cluster on those views
 if want build; then
-  for target in final-tile views-tile synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster \
+  for target in final-tile views-tile synth-cluster floorplan-cluster bumps-cluster place-cluster cts-cluster grt-cluster \
       route-cluster eco-cluster final-cluster; do
     build_step $target "" make --no-print-directory $target
   done
@@ -135,6 +137,11 @@ if want scripts; then
     timeout 30m openroad -threads 4 -no_init -no_splash -exit flow/check_floorplan.tcl
   step floorplan-check-cluster '^all checks passed' env CLUSTER_ODB=$cluster_odb \
     timeout 30m openroad -threads 4 -no_init -no_splash -exit flow/gsa_cluster/check_floorplan.tcl
+
+  # The top's trace of the tiles' wells counts no tap inside a tile, so the tile cell in the
+  # top's GDS is held to the signed-off tile's GDS instead.
+  step tile-in-top '^CHECK PASS' timeout 30m ${PYTHON_EXE:-python3} scripts/layout/tile_in_top.py \
+    $cluster_gds $tile_gds gsa_tile
 
   # simulations of the final netlists
   step xcheck-cluster '^CHECK PASS' env XCHECK_OUT=$out/checks/xcheck tests/xcheck/run.sh --netlist $cluster_run/layout/final.v $tile_run/layout/final.v

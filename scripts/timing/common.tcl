@@ -66,16 +66,54 @@ proc unannotated_drivers {scratch} {
 }
 
 # A SPEF may name its own hierarchy divider, and the netlist's names are read with it.
-proc read_parasitics {file args} {
+proc spef_divider {file} {
   set divider /
   set handle [open $file]
   for {set line 0} {$line < 40 && [gets $handle text] >= 0} {incr line} {
     if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} break
   }
   close $handle
-  sta::set_path_divider $divider
+  return $divider
+}
+
+proc read_parasitics {file args} {
+  sta::set_path_divider [spef_divider $file]
   read_spef {*}$args $file
   sta::set_path_divider /
+}
+
+# The top's netlist is flat, and the cells of its kept modules have a '/' in their escaped
+# names, which the Verilog reader keeps escaped and the SPEF reader (whose divider is not
+# '/') does not. Copies of both with '_' in place of that '/' match each other.
+proc link_netlist {file spef scratch} {
+  if {[spef_divider $spef] ne "/"} {
+    file mkdir $scratch
+    set netlist $scratch/[file rootname [file tail $file]]_names.v
+    set input [open $file]
+    set output [open $netlist w]
+    while {[gets $input line] >= 0} {
+      if {[string first "\\" $line] >= 0} { set line [string map {/ _} $line] }
+      puts $output $line
+    }
+    close $input
+    close $output
+    set parasitics $scratch/[file rootname [file tail $spef]]_names.spef
+    set input [open $spef]
+    set output [open $parasitics w]
+    set names 0
+    while {[gets $input line] >= 0} {
+      if {[string match {\*NAME_MAP*} $line]} { set names 1 }
+      if {$names} { set line [string map {/ _} $line] }
+      puts $output $line
+    }
+    close $input
+    close $output
+    set file $netlist
+    set spef $parasitics
+  }
+  read_verilog $file
+  if {![link_design gsa_cluster]} { done FAIL "gsa_cluster does not link" }
+  return $spef
 }
 
 proc read_constraints {sdc} {
@@ -113,8 +151,7 @@ proc tile_spef_files {tiles spef} {
 proc load_flat {corner tile_netlist cluster_netlist tile_spef cluster_spef scratch} {
   read_corner_liberty $corner $scratch
   read_verilog $tile_netlist
-  read_verilog $cluster_netlist
-  if {![link_design gsa_cluster]} { done FAIL "gsa_cluster does not link" }
+  set cluster_spef [link_netlist $cluster_netlist $cluster_spef $scratch]
   set tiles [tile_instances]
   read_parasitics $cluster_spef
   foreach {tile file} [tile_spef_files $tiles $tile_spef] {
@@ -130,8 +167,7 @@ proc load_flat {corner tile_netlist cluster_netlist tile_spef cluster_spef scrat
 proc load_models {corner tile_view cluster_netlist cluster_spef scratch} {
   read_corner_liberty $corner $scratch
   read_liberty $tile_view
-  read_verilog $cluster_netlist
-  if {![link_design gsa_cluster]} { done FAIL "gsa_cluster does not link" }
+  set cluster_spef [link_netlist $cluster_netlist $cluster_spef $scratch]
   set tiles [tile_instances]
   read_parasitics $cluster_spef
   set missing [unannotated_drivers $scratch]
