@@ -81,28 +81,31 @@ bench run, test or flow run that covers the case.
      - serious
      - Each rail has its own 50 um grid of 16 um pads, offset by 25 um, and
        the 2% is split 0.5% tile and 1.5% top.
-     - sign-off ``ir`` of the tile (tile-signoff-2, 0.24%); at the top, with
-       the bumps as sources, not yet run
+     - sign-off ``ir`` of the tile (tile-signoff-4, 0.24%) and of the top with
+       the bumps as sources (cluster-ir-1, 1.04%)
    * - R10
      - The clock trunk to the end tiles needs about 300 ps, leaving too little
        of 595 ps after a 350 ps tile tree.
      - serious
      - The tile tree is held to 250 ps, the top reaches every tile pin within
        345 ps with 20 ps of spread.
-     - sign-off ``clocks`` of the tile (tile-signoff-2), the top's arrival
-       report (cluster-grt-2); the flat clock report is not yet run
+     - sign-off ``clocks`` of the tile (tile-signoff-4), the clock report at
+       each level and flat (cluster-checks-1: tile pins within 294.0 ps but
+       40.1 ps apart, flat skew 101.6 ps, both missed)
    * - R11
      - The halo budget counted the sending half from the tile's clock pin.
      - minor
      - Both halves count from the registers' mean clock arrival.
-     - tile constraints, view check against the tile netlist (tile-checks-1);
-       the flat comparison is not yet run
+     - tile constraints, view check against the tile netlist (tile-checks-1),
+       boundary comparison with flat timing (cluster-checks-1: tile to tile
+       halo setup differs by up to 51.4 ps, over the 30 ps limit)
    * - R12
      - The SRAMs' M4 supply stripes under an M1 to M4 obstruction have no path
        to the top grid.
      - minor
      - M5 straps cross each SRAM and tie to M6.
-     - sign-off ``macros`` and ``grid`` at the top, not yet run
+     - sign-off ``macros`` and ``grid`` at the top (cluster-signoff-1, both
+       pass)
    * - S1
      - ``host_in_ready`` cleared asynchronously by the core reset can fall
        inside the host's setup window, so host and block disagree on whether a
@@ -153,5 +156,6 @@ bench run, test or flow run that covers the case.
      - serious
      - The sending tile holds its halo outputs for 60 ps, so a halo input
        needs 40 ps at FF. The skew allowance of 100 ps is unchanged.
-     - tile constraints, sign-off ``slack`` of the tile (tile-signoff-2, 45
-       halo inputs still 6.3 ps short at FF); top and flat timing not yet run
+     - tile constraints, sign-off ``slack`` of the tile (tile-signoff-4, met
+       after halo delay cells), flat timing (cluster-checks-1, tile to tile
+       hold at least 210 ps at SS)

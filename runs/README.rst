@@ -182,6 +182,24 @@ something is linked from the first column.
      - 
      - 0
      - 3,612.6 um2 cells, 59.1%
+   * - `tile-eco-5 <tile_signoff.rst>`_
+     - e3b82a3, with the ECO script of b96e210
+     - tile, rerouting ECO: 136 halo delay cells, slew split, nets over changed cells routed again
+     - +2.9
+     - 0
+     - +2.9 (FF)
+     - 
+     - 0 markers
+     - 199 cells added
+   * - `tile-signoff-4 <tile_signoff.rst>`_
+     - b96e210
+     - tile, whole sign-off run after the rerouting ECO: PASS
+     - +2.9
+     - 0
+     - +2.9 (FF)
+     - 
+     - 0
+     - 3,629.1 um2 cells, 59.4%
    * - `cluster-clock-1 to cluster-clock-3 <cluster_clock.rst>`_
      - dee64d3 to a1276b8
      - top, trunk and column trees rebuilt on the placed top
@@ -229,6 +247,34 @@ something is linked from the first column.
      - not run
      - 524 more hold buffers
 
+   * - `cluster-route-2 <cluster_route.rst>`_
+     - 502e56b
+     - top, detailed route of cluster-grt-3 (2 h 48 min on 8 threads)
+     - 
+     - 
+     - -16.6 (FF), 370 endpoints, extracted
+     - 
+     - 0 markers
+     - 562 mm of wire
+   * - `cluster-eco-1 <cluster_route.rst>`_
+     - e3b82a3 to b2a2559
+     - top, clock ECO (393 swaps) and threshold swap ECO (12 swaps), GDS
+     - +15.3 (ECO's own timing)
+     - 0
+     - -12.1 (FF), 32 endpoints
+     - 
+     - wires kept
+     - top registers 417 to 497 ps at SS
+   * - `cluster-signoff-1 <cluster_signoff.rst>`_
+     - b2a2559
+     - top, first whole sign-off run
+     - -29.1
+     - -82.7
+     - -11.9 (FF), 28 endpoints
+     - 
+     - see record
+     - 
+
 Function runs of the sign-off command (``--only``) have a table of their own.
 
 .. list-table::
@@ -261,3 +307,13 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - flat, boundary, clocks on the signed tile and a stand-in top (cluster-cts-4, estimates)
      - all fail as estimates: flat setup -116.0 ps (scan paths), flat hold -37.5 ps at FF inside a
        level, boundary up to 71.7 ps, flat skew 150.6 ps
+   * - `cluster-ir-1 <cluster_signoff.rst>`_
+     - 253631b
+     - cluster: ir, with the bump sources written again
+     - PARTIAL, ir passed: 1.04% on VDD and 1.01% on VSS against 1.5%
+   * - `cluster-checks-1 <cluster_signoff.rst>`_
+     - b2a2559 (scripts of 253631b)
+     - project scripts on tile-signoff-4 and cluster-signoff-1: flat timing, boundary, clocks, SLVT,
+       pins, floorplan, tile cell in the top's GDS, four-state and scan simulations
+     - flat SS setup -24.4 ps; boundary up to 51.4 ps (fail); tile pin spread 40.1 ps and flat skew
+       101.6 ps (fail); SLVT, pins, floorplan, tile cell, four-state and tile scan pass

@@ -1,0 +1,88 @@
+cluster-signoff-1
+=================
+
+The first whole ``signoff run signoff/gsa_cluster.toml`` ran on the routed top
+of cluster-eco-1 (commit b2a2559), with the tile of tile-eco-5, 8 jobs and
+``patience = 3``, beside the tile's own sign-off run. The tile's views, GDS and
+run folder were those of tile-signoff-4.
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.029081 ns, g_pair[3].u_row_stage/bus_data_out[30] to u_tile[6]/cfg_data[30]; 6 of 20368 endpoints
+                      hold/func/FF: -0.011894 ns, g_pair[5].u_row_stage/bus_data_out[22] to ...g_ram[0].u_ram.u_ram/wd_in[22]; 28 of 20348
+                      hold/func/TT: -0.00038 ns, 1 of 20348 (and the same in mode shift)
+   FAIL  electrical   slew/func/SS: 29 pins over; worst place7980/A 0.3682 ns (at most 0.32); FF: 52 pins over
+   FAIL  clocks       slew/func/TT: 84.976 ps (at most 60), g_pair[4].g_column[1].u_column/g_ram[1].address[6]/CLK; 48 of 5595 pins
+   FAIL  lvs          wells: 3088 n-wells reach no tap (fill every row): 844.641,55.35 um, 910.737,55.35 um ...
+   ERROR ir           drop/VDD: power.sources: ['M9', 38.16, 34.0] lies on no wire of VDD
+   PASS  lock, size, structure, placement, design, equiv, crossings, grid, bench, parasitics, corners, coverage,
+         macros, gatesim, power, constrained, exceptions, sdc, routing, mutants, rtl
+
+Each miss and its cause:
+
+- Setup at SS. The row stages' bus registers drive both the tiles'
+  configuration inputs and the SRAMs' write data. Hold repair put six BUFx2
+  (190 ps) ahead of the split, for the SRAMs' 50 ps hold, so the tile branch
+  arrives 49 ps after the tile's 300 ps input budget. Flat timing shows the same
+  paths at -24.4 ps into the tile's threshold registers.
+- Hold at FF. The same bus registers into the SRAMs' write data, and scan
+  inputs of the packet decoder. The clock ECO moved the row stages' bus
+  registers 40 to 90 ps earlier; before it, 370 endpoints missed by up to
+  16.6 ps in the ECO's own timing.
+- Slew. 29 pins at SS behind drivers that have no faster flavour.
+- Clock slew at TT, on 48 register clock pins of one column tree's leaf nets.
+- Wells. All 3,088 wells lie inside the sixteen tiles (193 each, at the tiles'
+  centres). The top traces a hardened block to its pins and does not count the
+  taps inside it, which the tile's own run found on every well. This is listed
+  as a limit of the sign-off command. The own check
+  ``scripts/layout/tile_in_top.py`` stands in: it finds the tile cell of the
+  top's GDS equal to the signed-off tile's GDS on every layer, with 16 copies
+  placed, and it failed on a tile GDS with one added M2 shape.
+- IR. The bump sources in ``signoff/gsa_cluster.bumps.toml`` had been written
+  for the die of the stand-in tile views, 0.6 um narrower, and missed every M9
+  strap. Written again from the floorplan, ``--only ir`` passed with 1.04% on
+  VDD (7.27 mV at ``clkbuf_0_clk_column_12_net``) and 1.01% on VSS, against
+  1.5%. ``make signoff`` now rewrites them after the floorplan.
+
+The mutants check kept the two survivors that runs/function.rst argues are
+unobservable at the cluster (a halo reset bit and the reset term of
+``cfg_accept`` in one tile).
+
+Each miss above except the IR sources stands in ``signoff/pending`` with its
+figure and cause. The drc check had not finished when this record was written
+(see below).
+
+Scripts
+-------
+
+cluster-checks-1 is the scripts group of ``make signoff`` (``flow/signoff_run.sh
+scripts``) on the run folders of tile-signoff-4 and this run, with the flat,
+boundary and clock steps run again once fixed. They first failed on 19,262 unannotated
+nets: the top's netlist is flat and the names of its kept modules' cells hold
+a '/', which the Verilog reader keeps escaped and the SPEF reader does not.
+They now read copies of both with '_' in its place.
+
+.. code-block:: text
+
+   flat SS:   setup WNS -24.4 ps TNS -79.0 ps (top to tile), hold WNS 7.3 ps
+   clocks:    tile insertion 235.6 ps, skew 60.0 ps at SS
+              top to the farthest tile clock pin 294.0 ps (345), spread 40.1 ps (20, missed)
+              flat insertion delay 512.8 ps (595), flat skew 101.6 ps (100, missed)
+   CHECK PASS SLVT 1.47% of 27911 cells in gsa_tile, 1.45% of 478481 cells in gsa_cluster
+   CHECK PASS: 676 clk and 338 host_clk samples, 48 commands, 55 response words   (four-state, final netlists)
+   CHECK PASS: 8 chains, 2762 flops, 642 cycles, every scan flop of gsa_tile on a chain
+   CHECK PASS gsa_tile in the top's GDS equals the tile's GDS on every layer, 16 copies placed
+   CHECK FAIL 954 boundary slacks differ by more than 30.0 ps and 0 are timed on one side only,
+              worst 51.4 ps (SS setup u_tile[7]/halo_east_out[38]), limit 30 ps
+
+The flat skew of 101.6 ps comes from the tile registers alone (411.2 to
+512.8 ps); the top's registers (416.7 to 496.6 ps) lie inside that range.
+Tiles 8 to 11 are clocked 20 to 35 ps after the rest, which the trunk's
+routing added after global route.
+
+Of 51,136 boundary slacks compared at SS and FF, 954 differ from flat timing by
+more than 30 ps. The ten largest, the only ones that the comparison prints,
+are on the halo paths between tiles 7 and 8, where the top on the views reads
+50 ps less setup slack than flat timing (424.4 against 475.7 ps). The views give each tile one clock tree delay for every register, while
+the tile's registers spread over 60 ps, and tile 8's clock pin is 26 ps later
+than tile 7's. The difference was 71.7 ps on the stand-in top of hierarchy-2.
