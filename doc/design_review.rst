@@ -158,4 +158,4 @@ bench run, test or flow run that covers the case.
        needs 40 ps at FF. The skew allowance of 100 ps is unchanged.
      - tile constraints, sign-off ``slack`` of the tile (tile-signoff-4, met
        after halo delay cells), flat timing (cluster-checks-1, tile to tile
-       hold at least 210 ps at SS)
+       hold at least 67.5 ps at FF)

@@ -65,6 +65,8 @@ They now read copies of both with '_' in its place.
 .. code-block:: text
 
    flat SS:   setup WNS -24.4 ps TNS -79.0 ps (top to tile), hold WNS 7.3 ps
+   flat FF:   setup WNS 266.9 ps, hold WNS -13.4 ps TNS -168.6 ps (inside a level)
+              boundary hold at least 67.5 ps tile to tile, 110.1 ps top to tile, 47.8 ps tile to top
    clocks:    tile insertion 235.6 ps, skew 60.0 ps at SS
               top to the farthest tile clock pin 294.0 ps (345), spread 40.1 ps (20, missed)
               flat insertion delay 512.8 ps (595), flat skew 101.6 ps (100, missed)
