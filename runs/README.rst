@@ -267,13 +267,13 @@ something is linked from the first column.
      - top registers 417 to 497 ps at SS
    * - `cluster-signoff-1 <cluster_signoff.rst>`_
      - b2a2559
-     - top, first whole sign-off run
+     - top, first whole sign-off run: FAIL, 23 passed
      - -29.1
      - -82.7
      - -11.9 (FF), 28 endpoints
      - 
-     - see record
-     - 
+     - 0 (396 of 1,980 windows)
+     - 4,637.3 um2 of top cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -317,3 +317,7 @@ Function runs of the sign-off command (``--only``) have a table of their own.
        pins, floorplan, tile cell in the top's GDS, four-state and scan simulations
      - flat SS setup -24.4 ps; boundary up to 51.4 ps (fail); tile pin spread 40.1 ps and flat skew
        101.6 ps (fail); SLVT, pins, floorplan, tile cell, four-state and tile scan pass
+   * - `cluster-levels-1 <cluster_signoff.rst>`_
+     - 14f1807
+     - cluster: levels, after tile-signoff-4 had ended
+     - PARTIAL, levels passed

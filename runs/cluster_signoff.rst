@@ -48,9 +48,25 @@ The mutants check kept the two survivors that runs/function.rst argues are
 unobservable at the cluster (a halo reset bit and the reset term of
 ``cfg_accept`` in one tile).
 
-Each miss above except the IR sources stands in ``signoff/pending`` with its
-figure and cause. The drc check had not finished when this record was written
-(see below).
+The run ended after 1 hour 40 minutes, most of it in drc, which passed on 396
+of the die's 1,980 windows (258,376 markers in 19 rules that stock blocks break
+too):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5970 s
+   FAIL  levels       gsa_tile: no run of its own has judged this GDS
+   PASS  goals        1 of 1 items passed
+   figures: ... cell_area_um2=4637.3 wire_length_um=5.6091e+05 power_mw=166.58 setup_slack_ns=-0.029081 hold_slack_ns=-0.011894
+   SIGNOFF FAIL gsa_cluster (not signed off): 23 passed; failed: ir, lvs, slack, clocks, electrical, levels
+
+The levels check found no passing run of the tile because the tile's own run
+(tile-signoff-4) was still writing its folder when this run began. Run alone
+afterwards, ``--only levels`` passed (cluster-levels-1). The figures were
+written to ``runs/signoff.csv`` with ``--record``.
+
+Each miss above except the IR sources and levels stands in ``signoff/pending``
+with its figure and cause.
 
 Scripts
 -------
@@ -74,6 +90,7 @@ They now read copies of both with '_' in its place.
    CHECK PASS: 676 clk and 338 host_clk samples, 48 commands, 55 response words   (four-state, final netlists)
    CHECK PASS: 8 chains, 2762 flops, 642 cycles, every scan flop of gsa_tile on a chain
    CHECK PASS gsa_tile in the top's GDS equals the tile's GDS on every layer, 16 copies placed
+   scan shift of the top's final netlists: stopped unfinished after 50 minutes in simulation
    CHECK FAIL 954 boundary slacks differ by more than 30.0 ps and 0 are timed on one side only,
               worst 51.4 ps (SS setup u_tile[7]/halo_east_out[38]), limit 30 ps
 

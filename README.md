@@ -9,47 +9,52 @@ valid/ready stream. The design is specified in the *Redstart-GSA cluster
 specification* and its ports and packets in the *Redstart-GSA cluster
 interface*, both under `doc/`.
 
-![Tile after routing, as signed off in run tile-signoff-2](runs/images/tile_routed.png)
+![Tile after routing, as signed off in run tile-signoff-4](runs/images/tile_routed.png)
 
-**The design is not signed off.** The tile is routed to GDS with hand-off
-views, and its whole sign-off run ends in SIGNOFF OPEN on three small misses
-that stand in `signoff/pending`: hold at FF on 45 halo inputs (-6.3 ps),
-setup at SS on 4 halo outputs (-3.5 ps) and one net's slew (0.324 ns against
-0.32 ns). The top is built to global route on the tile's hand-off views; its
-detailed route, GDS and sign-off run are open, and its own registers spread
-over 138 ps at SS, beyond the cluster's 100 ps of skew. The RTL is frozen at
-commit f24e20c.
+![Top after routing and ECO, run cluster-eco-1](runs/images/cluster_routed.png)
+
+**The tile is signed off; the top is not.** The tile's whole sign-off run
+(tile-signoff-4, commit b96e210) ends in SIGNOFF PASS after a rerouting ECO
+that met its three earlier misses. The top is routed to GDS on the tile's
+hand-off views, with a clock ECO on the routed database, and its first whole
+sign-off run (cluster-signoff-1) fails on setup at SS (-29.1 ps, 6 endpoints),
+hold at FF (-11.9 ps, 28 endpoints), slew on 29 pins, clock slew at TT on 48
+pins, and an n-well item that the command cannot judge inside a hardened
+block. Each stands in `signoff/pending`. The RTL is frozen at commit f24e20c.
 
 ## Targets and results
 
 Figures come from the runs named, which `runs/` records with the commit of
-each. The latest figures are from commit 0f7c294 (the tile's sign-off run and
-checks, the top's tree and global route on the tile's views, hierarchy-2) and
-502e56b (tile-signoff-3, the same database with the pending list).
-The mutant figures of the cluster are from f24e20c.
+each. Tile figures are from tile-signoff-4 (commit b96e210). Top figures are
+from cluster-signoff-1 and the project's scripts on its run folder
+(cluster-checks-1), both on the database of commit b2a2559, with the scripts
+of commit 253631b. The README's figures were last updated at commit 14f1807. The mutant figures of the cluster are from f24e20c.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| SIGNOFF PASS, tile | pass | SIGNOFF OPEN: slack, electrical (see above), 25 checks passed | tile-signoff-3 |
-| SIGNOFF PASS, top | pass | not run, the top is not routed | |
-| core clock at SS, tile | 1.0 GHz | setup met inside the tile; -3.5 ps on 4 halo outputs | tile-signoff-2 |
-| hold at FF, tile | 0 | -6.3 ps on 45 halo inputs | tile-signoff-2 |
-| core clock at SS, top | 1.0 GHz | -4.9 ps on a scan path the flow times at 1 GHz, -0.02 ps on `u_tile[7]/cfg_data[16]`, after global route | cluster-grt-3 |
-| sweep, sustained workload at degree 8 | 160 cycles | 156 cycles | tile-signoff-2 |
-| east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1 |
-| top timing on tile models against flat | 30 ps | not run on a routed top; 71.7 ps on a stand-in top (estimate); the tile's views agree with its netlist within 0.5 ps at SS and FF | hierarchy-2, tile-checks-1 |
-| tile utilization | 60% | 59.1%, 3,612.6 um2 of cells in a 6,169 um2 core | tile-signoff-2 |
-| tile cells | about 24,000 | 26,598 synthesized, 27,713 placed | tile-signoff-2 |
+| SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks | tile-signoff-4 |
+| SIGNOFF PASS, top | pass | FAIL, 23 passed (drc among them); failed: slack, electrical, clocks, lvs wells (a limit of the command, see below), ir (stale bump file, since fixed, cluster-ir-1) and levels (the tile's run was still going when the top's began; it passes alone, cluster-levels-1) | cluster-signoff-1 |
+| core clock at SS, tile | 1.0 GHz | met, setup +2.9 ps | tile-signoff-4 |
+| hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
+| core clock at SS, top | 1.0 GHz | -29.1 ps on 6 paths from the row stages' bus registers into tile configuration inputs | cluster-signoff-1 |
+| hold at FF, top | 0 | -11.9 ps on 28 endpoints, SRAM write data and scan inputs | cluster-signoff-1 |
+| flat timing, SS and FF | met | SS setup -24.4 ps (the same row-stage paths), hold +7.3 ps; FF setup +266.9 ps, hold -13.4 ps inside a level (boundary paths hold by 47.8 ps or more) | cluster-checks-1 |
+| sweep, sustained workload at degree 8 | 160 cycles | 156 cycles | tile-signoff-4 |
+| east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-1 |
+| top timing on tile models against flat | 30 ps | missed: 954 of 51,136 boundary slacks differ by more than 30 ps, worst 51.4 ps (SS setup, tile 7 to tile 8 halo), the views being the pessimistic side | cluster-checks-1 |
+| tile utilization | 60% | 59.4%, 3,629.1 um2 of cells in a 6,169 um2 core | tile-signoff-4 |
+| tile cells | about 24,000 | 26,598 synthesized, 27,911 placed | tile-signoff-4 |
 | channel between tiles | 10 um | 4.59 um | cluster-place-2 |
-| tile clock insertion, skew at SS | 350 ps, 80 ps | 209.5 ps at the registers' mean, skew 59.5 ps | tile-signoff-2 |
-| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | 299 to 317 ps, 18.2 ps after global route | cluster-grt-3 |
-| cluster clock insertion, skew | 595 ps, 100 ps | missed: top registers 474 to 611 ps at SS after global route, tile registers about 447 to 546 ps from the views; flat 723 ps and 151 ps on a stand-in whose clock wires are estimated too slow | cluster-grt-3, hierarchy-2 |
-| SLVT share, tile | 28% | 1.48% of 27,713 cells | tile-checks-1 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top not run | tile-signoff-2 |
-| coverage, tile | 90% lines and branches | 99.3% and 99.2% by the tile's own bench | tile-signoff-2 |
-| mutants caught, tile | 26 of 30, 14 of 20 | 90.0% of all and 95.0% of control mutants by the tile's own bench | tile-signoff-2 |
-| mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2 |
-| scan shift through every chain, tile | every flop | 8 chains, 2,762 flops on the final netlist | tile-checks-1 |
+| tile clock insertion, skew at SS | 350 ps, 80 ps | 210.8 ps at the registers' mean (235.6 ps at the latest), skew 60.0 ps | tile-signoff-4, cluster-checks-1 |
+| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | 294.0 ps, spread 40.1 ps (missed; tiles 8 to 11 late) | cluster-checks-1 |
+| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | 512.8 ps, skew 101.6 ps (missed by 1.6 ps, from the tile registers' spread) | cluster-checks-1 |
+| SLVT share | 28% | tile 1.47%, top with tiles 1.45% | cluster-checks-1 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.04% (VDD), 1.01% (VSS) at the bumps | tile-signoff-4, cluster-ir-1 |
+| coverage, tile | 90% lines and branches | 99.3% and 99.2% by the tile's own bench | tile-signoff-4 |
+| mutants caught, tile | 26 of 30, 14 of 20 | 93.3% of all and 100% of control mutants | tile-signoff-4 |
+| mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2, cluster-signoff-1 |
+| four-state reset simulation, final netlists | no unknown control output | passes | cluster-checks-1 |
+| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: the simulation of the final netlists with all sixteen tiles had not finished after 50 minutes and was stopped | cluster-checks-1 |
 
 ## What is closed and what is open
 
@@ -58,27 +63,39 @@ model, the self-checking cluster testbench and the tile testbench; the offline
 packer and its cases; the RTL of both levels, frozen at f24e20c; constraints
 for both modes at both levels; the tile from RTL to GDS with hand-off views
 (LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist,
-SPEF and SDC) and a whole sign-off run on record; the view check against the
-tile's netlist; the ECO stage on the routed database (threshold swaps; the
-rerouting ECO is kept but not run, see tile-eco-3); the top's clock trunk on
-M6 and M7, which reaches the tile pins within the plan; `make signoff`, which
-rebuilds both levels and runs the command and the project's checks, though it
-has not yet run from end to end.
+SPEF and SDC), signed off whole in tile-signoff-4; the rerouting ECO, which
+ends with no marker; the view check against the tile's netlist; the top from
+RTL to GDS on the tile's views, with a clock ECO on the routed database; the
+top's first whole sign-off run; the project's scripts on both routed levels;
+`make signoff`, which rebuilds both levels and runs the command and the
+project's checks, though it has not yet run from end to end.
 
-Open: the tile's three sign-off misses in `signoff/pending`; the top's detailed
-route, GDS, ECO and whole sign-off run; flat timing, the boundary comparison
-and the clock report on the routed levels; the four-state and scan simulations
-on the top's final netlist; the top's own register skew (474 to 611 ps at SS
-after global route), whose deepest column trees arrive late whatever their
-delay line; the boundary comparison, 71.7 ps on a stand-in top; the rerouting
-ECO, whose detailed route leaves spacing markers for a cause not yet found; the
-top's flow stages, which rerun on dates rather than content.
+Open:
+
+- The top's misses in `signoff/pending`. The row-stage paths need the
+  rerouting ECO on the top, which would move the SRAMs' hold buffers behind
+  the branch to the tiles and add delay cells for hold. Slew and clock slew
+  need splits that only that ECO can make.
+- The wells item at the top. The command counts the n-wells inside the
+  sixteen tiles but not the tiles' taps. The row stays pending with a reason
+  that starts with 'tool:'. The own check `scripts/layout/tile_in_top.py`
+  stands in and finds the tile cell in the top's GDS equal to the tile's
+  signed-off GDS.
+- The tile clock pins spread 40.1 ps after detailed routing, against the
+  plan's 20 ps, which puts the flat skew 1.6 ps over 100 ps.
+- The top's scan shift simulation on the final netlists, which had not
+  finished after 50 minutes.
+- `make signoff` from a clean checkout; about twelve hours are estimated from
+  the stage times below.
+- The top's flow stages rerun on request rather than on content, and the
+  tile's content stamps hash file paths as well as contents, so a copied build
+  folder reruns from the floorplan.
 
 RTL freeze was declared at commit f24e20c, after the tile's sign-off runs
 called for no RTL change. Later RTL changes need a reason from a report, a
-review or a failing test. The tile's final cell area is 3,612.6 um2 (run
-tile-signoff-2). At 60% utilization that asks for a core of 6,021 um2; the
-tile's core is 6,169 um2 (59.1%) in a 61.506 x 106.110 um die, which is kept.
+review or a failing test. The tile's final cell area is 3,629.1 um2 (run
+tile-signoff-4). At 60% utilization that asks for a core of 6,049 um2; the
+tile's core is 6,169 um2 (59.4%) in a 61.506 x 106.110 um die, which is kept.
 
 ## Use
 
@@ -100,11 +117,14 @@ It takes the tile to GDS and views, the top to GDS on those views, runs
 `signoff run` whole at both levels, and then the project's own checks: flat
 timing at SS and FF, the boundary comparison, the clock report, the SLVT share,
 the pin check, and the four-state and scan simulations on the final netlists.
-Each step's result, time and log go to `build/signoff/summary.txt`. From the
-stage times on record it takes about eight hours on 8 threads: the tile's
-detailed route alone took 81 minutes (tile-route-1), its sign-off run 26
-minutes, and the top's detailed route needs more than an hour (the first was
-stopped after 26 minutes in its first pass, cluster-route-1).
+Each step's result, time and log go to `build/signoff/summary.txt`. It has not
+yet run from end to end. From the stage times on record it takes about twelve
+hours on 8 threads: the tile to its views about three (detailed route 81
+minutes in tile-route-1, rerouting ECO 36 minutes in tile-eco-5), the top to
+GDS about six (tree 84 minutes, global route 58, detailed route 168 in
+cluster-route-2), the tile's sign-off run 25 minutes, the top's 1 hour 40
+minutes (drc on 396 windows), and the scripts about 45 minutes before the top's
+scan simulation, whose time is not yet known.
 
 The project needs the machine's `signoff` command (the sign-off tool, run from
 the repository root), OpenROAD-flow-scripts with its ASAP7 platform in
