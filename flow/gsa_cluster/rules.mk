@@ -5,6 +5,9 @@ CLUSTER_ESTIMATE := $(CLUSTER_BUILD)/tile_estimate
 # The top's stages run on eight threads, which the tile's four leave free beside them;
 # a stage repeats exactly only at the same count.
 CLUSTER_THREADS := 8
+# Detailed routing and the rerouting ECO run alone once the tile is built, so they take twelve
+# threads of the machine's fifteen; they too repeat exactly only at that count.
+CLUSTER_ROUTE_THREADS := 12
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQNx1 for the scan swap.
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -100,7 +103,7 @@ $(CLUSTER_BUILD)/stamps/grt: FORCE | $(CLUSTER_BUILD)/cts.done
 	$(call cluster_stamp,$(CLUSTER_GRT_INPUTS),design tile views corners clock tree routing,$(CLUSTER_DONT_USE))
 
 $(CLUSTER_BUILD)/stamps/route: FORCE | $(CLUSTER_BUILD)/grt.done
-	$(call cluster_stamp,$(CLUSTER_ROUTE_INPUTS),design tile views corners routing,$(CLUSTER_DONT_USE))
+	$(call cluster_stamp,$(CLUSTER_ROUTE_INPUTS),design tile views corners routing,$(CLUSTER_DONT_USE) $(CLUSTER_ROUTE_THREADS))
 
 $(CLUSTER_BUILD)/stamps/eco: FORCE | $(CLUSTER_BUILD)/route.done
 	$(call cluster_stamp,$(CLUSTER_ECO_INPUTS),design tile views corners clock tree routing clock eco rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO) $(CLUSTER_ECO_THREADS))
@@ -144,7 +147,7 @@ $(CLUSTER_BUILD)/grt.done: $(CLUSTER_BUILD)/stamps/grt
 	touch $@
 
 $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/stamps/route
-	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Repair on the routed database, in place of 5_route.odb; the router's own result stays as
@@ -153,7 +156,7 @@ $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/stamps/route
 # clock (eco_tree.tcl), repairs setup, hold and slew with new cells and routes the changed
 # nets again, on CLUSTER_ECO_THREADS.
 CLUSTER_ECO ?= route
-CLUSTER_ECO_THREADS ?= 8
+CLUSTER_ECO_THREADS ?= $(CLUSTER_ROUTE_THREADS)
 $(CLUSTER_BUILD)/eco.done: $(CLUSTER_BUILD)/stamps/eco
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_names.tcl) RUN_LOG_NAME_STEM=5_4_eco_names
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) RUN_LOG_NAME_STEM=5_4_eco_parasitics \
