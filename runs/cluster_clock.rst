@@ -284,4 +284,58 @@ cause of the spread; where the rest comes from has not been looked into. The
 rerouting ECO's clock edit is meant to balance the tile pins on the routed
 database. The top's latest register (655.3 ps) is over the cluster's 595 ps,
 which the clock ECO on the routed database is meant to narrow. Detailed routing of this database
-started at 16:46 and was running when the session ended.
+started at 16:46 and was cut off by the end of that session; it was started again
+from the same global route, on twelve threads, at 17:57 of the next.
+
+Paths of cluster-grt-4, read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst paths and the clock nets of the global route were read in a session
+of their own (``report_checks -format full_clock_expanded`` on the guides'
+estimates, and the guides' length on each layer from the database).
+
+Tile 0's scan inputs. All ports stand within 100 um of the middle of the north
+edge (``flow/gsa_cluster/pins.tcl``), so ``scan_in[1]`` enters at x = 548 um
+while chain 1 begins at tile 0, whose scan input is at about x = 126 um. The
+path crosses about 420 um through six placement buffers, on M2 and M3 in the
+guides (net8855: 159 um on each), and reaches the tile pin with a slew of
+332 ps; the last wire alone takes 110.6 ps. At the tree the same wires were
+estimated from placement with the platform's wire values, which gave -25.2 ps;
+the guides' layers give -284.9 ps. The flow's SDC and sign-off's function mode both time
+the scan inputs at the core clock with a 1% budget, so this path counts at
+sign-off. Placing the scan ports of chains 0 to 7 near tile 0 would shorten it
+and would change the floorplan; the rerouting ECO repairs it on the routed
+database instead.
+
+The FF hold miss at ``g_pair[7].u_row_stage/bus_tile_out[2]``. The capture
+clock's leaf net (``clknet_3_4__leaf_clk_gated_7``) drives 13 registers from
+x = 930 um, ten of them within 46 um and three of them, the ``bus_tile_out``
+registers, 57 to 84 um to the west. Its guides run 141 um on M2 and 154 um on
+M3, and the far registers see a clock slew of 446.6 ps (SS) with 148.6 ps of
+wire delay. The tree is built on clock wires estimated at M6, while the global
+router gives a net into register clock pins the signal layers; the leaf's
+length, not its layer alone, makes the slew. The rerouting ECO splits leaves
+whose sinks see more than 60 ps at SS.
+
+The tile pin spread. The trunk's nets into its taps were given M6 and M7 as
+meant, but the longer trunk nets run partly on M4, against the range M6 to M7
+that ``global_route.tcl`` sets for clock nets that drive no register:
+
+.. code-block:: text
+
+   net                     M4    M5    M6    M7   (um of guide)
+   clk_trunk_root_net      94     7   171     3
+   clk_trunk_0_7_2_net    232     0    32     0
+   clk_trunk_8_15_2_net   199     0    65     0
+   clk_trunk_0_3_1_net    100     0    32     0
+   clk_trunk_8_15_1_net    99     0    32     0
+   clk_trunk_12_12_1_net    4    61     0     0
+   clk_trunk_4_7_1_net      0     0   132     0
+
+The two halves of the trunk carry different lengths of M4: the first stage
+of the east half (``clk_trunk_8_15_1``) took 76.3 ps with its input wire, that
+of the west half 63.8 ps (falling edge, SS). Why the router left the clock range on those nets was not found
+(none has a non-default rule or a port); the rerouting ECO's clock edit adds
+delay stages to the early tiles on the routed database, and the routed spread
+is what counts.
+
