@@ -25,6 +25,14 @@ groups=" $* "
 # inputs, each settable from the environment
 out=${SIGNOFF_OUT:-build/signoff}
 jobs=${SIGNOFF_JOBS:-8}
+# the levels whose sign-off runs again; a level left out keeps its run folder as it is
+levels=${SIGNOFF_LEVELS:-gsa_tile gsa_cluster}
+for level in $levels; do
+  case $level in
+    gsa_tile | gsa_cluster) ;;
+    *) echo "unknown level $level in SIGNOFF_LEVELS"; exit 2 ;;
+  esac
+done
 tile_run=${SIGNOFF_TILE_RUN:-$out/gsa_tile}
 cluster_run=${SIGNOFF_CLUSTER_RUN:-$out/gsa_cluster}
 tile_views=${SIGNOFF_TILE_VIEWS:-build/gsa_tile/views}
@@ -118,7 +126,7 @@ fi
 
 # sign-off of each level; the cluster run reads the tile run's verdict
 if want signoff; then
-  for level in gsa_tile gsa_cluster; do
+  for level in $levels; do
     step signoff-${level#gsa_} '^SIGNOFF PASS' \
       signoff run signoff/$level.toml -j $jobs ${SIGNOFF_ONLY:+--only $SIGNOFF_ONLY} --out $out/$level
   done

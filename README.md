@@ -144,8 +144,8 @@ Each step's result, time and log go to `build/signoff/summary.txt`. A stage
 of either level runs again only when the content of its inputs, its settings
 in the level's `config.mk` or the tile views that it reads have changed, so a
 kept build folder goes on from the last finished stage. The tile runs on four
-threads and the top on eight (its rerouting ECO on eight as well); a stage
-repeats exactly only at the same count. It has not yet run from end to end.
+threads and the top on eight, its detailed route and rerouting ECO on twelve;
+a stage repeats exactly only at the same count. It has not yet run from end to end.
 From the stage times on record it takes about thirteen hours: the tile to its
 views 3 hours 35 minutes on four threads (detailed route 2 hours 31 minutes,
 ECO 33, in tile-rebuild-1), the top from synthesis through its tree 20 minutes
@@ -156,7 +156,9 @@ which was cut off), the tile's sign-off run 42 minutes (tile-signoff-5), the
 top's 1 hour 40 minutes (cluster-signoff-1, drc on 396 windows), and the
 scripts about 45 minutes plus 34 for the top's scan simulation
 (cluster-scan-1). `build/signoff/history.tsv` keeps each step's time across
-runs.
+runs. `SIGNOFF_LEVELS=gsa_cluster make signoff` signs off the top alone and
+keeps the tile's run folder, which the top's run reads; the tile's run must
+then be one on the same tile GDS and RTL.
 
 The project needs the machine's `signoff` command (the sign-off tool, run from
 the repository root), OpenROAD-flow-scripts with its ASAP7 platform in
