@@ -113,3 +113,70 @@ Before its repairs, ``eco_tree.tcl`` edited the clock:
 The estimates put the tile pins within 15.5 ps of each other at SS and
 13.4 ps at FF, against the plan's 20 ps. Nothing of this run stands: the top is
 to be built again and the ECO run to its end.
+
+cluster-route-3 and cluster-eco-3
+---------------------------------
+
+The rebuilt top (cluster-cts-5, cluster-grt-4) was routed by ``make signoff``'s
+build steps, detailed routing on 12 threads (commit 7a67141). It took 2 hours
+4 minutes and ended with no marker; peak memory 18.6 GB.
+
+.. code-block:: text
+
+   pass   markers   minutes
+   0       12,845     36.2
+   1        1,584     46.3
+   2        1,072     21.3
+   3           41     12.8
+   4 to 6   7, 7, 0    0.5
+
+Wire length is 566 mm: 137 mm on M2, 101 on M3, 153 on M4, 48 on M5, 123 on M6
+and 4.8 on M7.
+
+The ECO stage then ran its five steps in 79 minutes (commit f804e60):
+``eco_names.tcl`` (renamed nothing), the extraction (1 minute),
+``eco_clock.tcl`` (6 minutes, 10 rounds, 409 swaps), ``eco_swap.tcl`` (2
+minutes, 19 swaps) and the rerouting ECO (69 minutes, 60 of them in detailed
+routing on 12 threads).
+
+On the extracted routed database, before any edit, the tile clock pins arrived
+at 262.1 to 316.0 ps at SS, 53.9 ps apart: tiles 0 to 7 at 262 to 268 ps,
+tiles 8 to 11 at 306 to 316 ps and tiles 12 to 15 at 286 to 297 ps. In the
+global route they had been 24.5 ps apart. The west half of the trunk is the
+early one; cluster-grt-4 found its longer nets partly on M4 in both halves,
+with different lengths. The clock ECO window at SS, from the tile registers
+(394.0 to 525.6 ps), asked the top's registers for 430.6 to 489.0 ps; before
+the swaps they spread from 416.0 to 566.6 ps with 1,637 late, after them to
+520.5 ps with 7 late (SRAM clock pins of columns 0 and 15 and three bus
+registers of row stage 7). The swap ECO then read setup -52.5 ps at SS and
+hold -28.4 ps at FF.
+
+The rerouting ECO's own log:
+
+.. code-block:: text
+
+   worst slack max -39.38   worst slack min -28.45           (before the edits)
+   eco tree: tile clock pins 262.1 to 316.0 ps at SS, 166.0 to 210.0 ps at FF before
+   eco tree: 13 tiles get delay stages, e.g. u_tile[0] needs 52.4 ps at SS and 42.2 at FF,
+             BUFx4f_ASAP7_75t_SL and HB1xp67_ASAP7_75t_R give 65.5 and 29.4
+   eco tree: 15 clock leaves split (worst sink slew before 235.2 ps, clknet_3_4__leaf_clk_gated_7)
+   eco tree: tile clock pins 303.8 to 319.0 ps at SS, 185.4 to 210.0 ps at FF after
+   repair_design: 45 buffers on 31 nets with slew violations
+   repair_timing -setup: no setup violations found
+   repair_timing -hold: 1,189 endpoints under the 10 ps margin, 8 hold buffers, 1 resized;
+                        RSZ-0064 (unable to repair all hold checks within margin)
+   worst slack max 15.02    worst slack min 7.22             (placement estimates on changed nets)
+   eco: 3034 nets to route again, 1775 of them only for lying over changed cells
+
+   pass   markers   minutes
+   0        8,084     29.5
+   1          401     25.9
+   2          193      2.7
+   3            7      1.7
+   4            0      0.2
+
+The figures after the edits are estimates: changed nets are estimated from
+placement until the final stage extracts them again. The tile pins' estimated
+spread after the edits is 15.2 ps at SS and 24.6 ps at FF (tiles 8 to 11 are
+late at FF and had no stage added, since they set the SS target). The whole
+sign-off run on the final database gives the measured figures.
