@@ -157,7 +157,7 @@ The rerouting ECO's own log:
 
    worst slack max -39.38   worst slack min -28.45           (before the edits)
    eco tree: tile clock pins 262.1 to 316.0 ps at SS, 166.0 to 210.0 ps at FF before
-   eco tree: 13 tiles get delay stages, e.g. u_tile[0] needs 52.4 ps at SS and 42.2 at FF,
+   eco tree: 14 tiles get a delay stage at SS or FF or both, e.g. u_tile[0] needs 52.4 ps at SS and 42.2 at FF,
              BUFx4f_ASAP7_75t_SL and HB1xp67_ASAP7_75t_R give 65.5 and 29.4
    eco tree: 15 clock leaves split (worst sink slew before 235.2 ps, clknet_3_4__leaf_clk_gated_7)
    eco tree: tile clock pins 303.8 to 319.0 ps at SS, 185.4 to 210.0 ps at FF after
