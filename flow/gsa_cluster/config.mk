@@ -134,8 +134,9 @@ export TILE_CLOCK_TOLERANCE = 8
 export CLOCK_SINK_SLEW = 60
 
 #: final
-# final report: grid analysis above M6
-export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/layer_rc.tcl
+# final report: cells named as a net renamed (final_names.tcl), then grid analysis above M6
+# (layer_rc.tcl, which final_names.tcl sources)
+export PRE_FINAL_REPORT_TCL = $(BLOCK_FLOW)/final_names.tcl
 
 #: gds
 # GDS: the tile's own where it has one, the SRAMs as the kit's empty cells

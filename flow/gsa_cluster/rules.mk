@@ -82,7 +82,7 @@ CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_3_fillcell.odb constraints/gsa_cluster
   $(addprefix $(CLUSTER_FLOW)/,eco_names.tcl eco_clock.tcl eco_tree.tcl clock_arrival.tcl global_route.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_GDS) \
-  $(addprefix $(CLUSTER_FLOW)/,picture.tcl layer_rc.tcl)
+  $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl layer_rc.tcl)
 
 $(CLUSTER_BUILD)/stamps/synth: FORCE | $(CLUSTER_ESTIMATE)/gsa_tile.lef
 	$(call cluster_stamp,$(CLUSTER_SYNTH_INPUTS),design tile views corners synthesis,$(CLUSTER_DONT_USE))
