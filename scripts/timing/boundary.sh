@@ -17,15 +17,26 @@ for corner in $CORNERS; do
   need "${views[$corner]}" "$tile_run/parasitics/$corner.spef" "$cluster_run/parasitics/$corner.spef"
 done
 
-# the top on the tile's views, then flat, one corner a session
+# The top on the tile's views and flat at both corners, four sessions of one thread at
+# once. Most of a session is the path search at each tile pin, which uses one thread.
 cd "$root"
-rm -f "$OUT"/slack_*.tsv
+rm -f "$OUT"/slack_*.tsv "$OUT"/*.verdict
 for corner in $CORNERS; do
   for form in models flat; do
-    CORNER=$corner FORM=$form TILE_VIEW=${views[$corner]} \
-      TILE_SPEF=$tile_run/parasitics/$corner.spef CLUSTER_SPEF=$cluster_run/parasitics/$corner.spef \
-      run_tool "$OUT/${form}_$corner.log" 60m sta -no_init -no_splash -threads 4 -exit "$timing_scripts/boundary.tcl" \
-      || finish
+    (
+      CORNER=$corner FORM=$form TILE_VIEW=${views[$corner]} \
+        TILE_SPEF=$tile_run/parasitics/$corner.spef CLUSTER_SPEF=$cluster_run/parasitics/$corner.spef \
+        run_tool "$OUT/${form}_$corner.log" 60m sta -no_init -no_splash -threads 1 -exit "$timing_scripts/boundary.tcl"
+      echo "$verdict" > "$OUT/${form}_$corner.verdict"
+    ) &
+  done
+done
+wait
+for corner in $CORNERS; do
+  for form in models flat; do
+    verdict=$(cat "$OUT/${form}_$corner.verdict" 2>/dev/null)
+    [ -n "$verdict" ] || verdict="CHECK FAIL the $form session at $corner left no verdict"
+    [[ "$verdict" == "CHECK PASS"* ]] || finish
   done
 done
 

@@ -3,28 +3,99 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(CORNER)
 set form $::env(FORM)
 set out $::env(OUT)
-file mkdir $out
+set scratch $out/${form}_$corner
+file mkdir $scratch
+
+# A coupling capacitor on the node of a tile port is lost when the tile's SPEF is read
+# into an instance (read_spef -path), while the tile alone and its view count it to
+# ground. Up to 8 fF of some spin_out pins went missing flat. The copy puts each on
+# the port's node as a capacitor to ground.
+proc port_couplings_grounded {file scratch} {
+  file mkdir $scratch
+  set copy $scratch/[file rootname [file tail $file]]_grounded.spef
+  set input [open $file]
+  set output [open $copy w]
+  set ports {}
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set ports {}
+      set section ""
+    } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+    } elseif {$section eq "CONN" && [regexp {^\*P (\S+)} $line -> port]} {
+      dict set ports $port 1
+    } elseif {$section eq "CAP" && [llength [set fields [regexp -all -inline {\S+} $line]]] == 4} {
+      lassign $fields index first second value
+      if {[dict exists $ports $first]} {
+        set line "$index $first $value"
+      } elseif {[dict exists $ports $second]} {
+        set line "$index $second $value"
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $copy
+}
 
 if {$form eq "models"} {
-  load_models $corner $::env(TILE_VIEW) $::env(CLUSTER_NETLIST) $::env(CLUSTER_SPEF) $out
+  load_models $corner $::env(TILE_VIEW) $::env(CLUSTER_NETLIST) $::env(CLUSTER_SPEF) $scratch
 } else {
-  load_flat $corner $::env(TILE_NETLIST) $::env(CLUSTER_NETLIST) $::env(TILE_SPEF) $::env(CLUSTER_SPEF) $out
+  set tile_spef {}
+  foreach entry $::env(TILE_SPEF) {
+    if {[regexp {^([^=]+)=(.+)$} $entry -> tile file]} {
+      lappend tile_spef $tile=[port_couplings_grounded $file $scratch/$tile]
+    } else {
+      lappend tile_spef [port_couplings_grounded $entry $scratch]
+    }
+  }
+  load_flat $corner $::env(TILE_NETLIST) $::env(CLUSTER_NETLIST) $tile_spef $::env(CLUSTER_SPEF) $scratch
 }
 read_constraints $::env(CLUSTER_SDC)
 
-proc slack_value {value} {
-  if {![string is double -strict $value] || abs($value) > 1e20} { return - }
-  return [format %.2f $value]
+# Endpoints that a path through any of the pins can reach
+set endpoint_pins {}
+foreach pin [sta::endpoints] { dict set endpoint_pins $pin 1 }
+proc fanout_endpoints {pins} {
+  set queue {}
+  set seen {}
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      lappend queue $vertex
+      dict set seen $vertex 1
+    }
+  }
+  set found {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set vertex [lindex $queue $index]
+    if {[dict exists $::endpoint_pins [$vertex pin]]} { lappend found [$vertex pin] }
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set next [[$edges next] to]
+      if {![dict exists $seen $next]} {
+        dict set seen $next 1
+        lappend queue $next
+      }
+    }
+    $edges finish
+  }
+  return [lsort -unique $found]
 }
 
-# worst slack through each leaf pin of a list, - where none is timed
-proc worst_slack {pins property} {
-  set worst -
-  foreach pin $pins {
-    set slack [slack_value [get_property $pin $property]]
-    if {$slack ne "-" && ($worst eq "-" || $slack < $worst)} { set worst $slack }
-  }
-  return $worst
+# The slack at a tile pin is that of the worst path through it, searched path by path.
+# A pin's own slack property is not used, because the required time that it carries
+# back from an endpoint includes the clock reconvergence credit of the endpoint's
+# worst path. Flat, a halo register's worst path comes from its own tile, with tens of
+# ps more credit than the path from the neighbour, which then read up to 50 ps too good.
+# The next search frees a path, so its slack and startpoint are read at once.
+proc worst_path {pins ends delay} {
+  if {![llength $ends]} { return {- -} }
+  set path [lindex [find_timing_paths -through $pins -to $ends -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} { return {- -} }
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} { return {- -} }
+  list [format %.2f $slack] [get_full_name [get_property $path startpoint]]
 }
 
 # Which tile ports have an arc is taken from the view. A flat session has none, and
@@ -39,11 +110,11 @@ if {$form eq "models"} {
   }
 }
 
-# Slack at each tile pin. On the views, the pin is a leaf pin with its own slack. Flat,
+# Slack at each tile pin. On the views, the paths run through the pin itself. Flat,
 # the paths through an input run on to its loads inside the tile, and those through an
-# output reach loads outside it, so the worst of those loads is the slack at the pin.
-# The views' table also names the other end of each pin's boundary path: the
-# startpoint of an input's worst setup path, and the tile pins that an output drives.
+# output reach loads outside it. The views' table also names the other end of each
+# pin's boundary path: the startpoint of an input's worst setup path, and the tile
+# pins that an output drives.
 set table [open $out/slack_${form}_$corner.tsv.new w]
 puts $table "pin\tarc\tsetup\thold\tother"
 set count 0
@@ -66,16 +137,18 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == gsa_tile" *]] 
     if {$form eq "models" && !$inside && [string match {u_tile\[*} [get_full_name $other]]} { lappend others [get_full_name $other] }
   }
   $connected finish
+  if {$form eq "models"} { set loads [list $pin] }
+  set ends [fanout_endpoints $loads]
+  lassign [worst_path $loads $ends max] setup start
+  lassign [worst_path $loads $ends min] hold
   if {$form eq "models"} {
-    set loads [list $pin]
-    if {$input && $arc eq "1"} {
-      set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $ends]} { set others [list [get_full_name [get_property [lindex $ends 0] startpoint]]] }
+    if {$input && $arc eq "1" && $start ne "-"} {
+      set others [list $start]
     } elseif {!$input && ![llength $others]} {
       set others top
     }
   }
-  puts $table "$name\t$arc\t[worst_slack $loads slack_max]\t[worst_slack $loads slack_min]\t[expr {[llength $others] ? [join $others ,] : "-"}]"
+  puts $table "$name\t$arc\t$setup\t$hold\t[expr {[llength $others] ? [join $others ,] : "-"}]"
   incr count
 }
 close $table
