@@ -71,3 +71,51 @@ check on the tile alone agrees within 0.5 ps (tile-checks-1), so the
 difference comes from the top's side: the stand-in's clock estimate, and the
 slews and loads that the views were written at. The comparison has to be run
 again on the routed top.
+
+hierarchy-3
+===========
+
+The boundary comparison by path search (``scripts/timing/boundary.sh`` as of
+commit 7df0abb: the worst path through each tile pin rather than the pin's
+slack property, and the tile's port couplings grounded in the flat session)
+ran for the first time on a routed top: the run folder of cluster-signoff-2
+(its layout and parasitics) and the tile's run folder of tile-signoff-5, with
+the hand-off views of tile-rebuild-1. The four sessions ran at once on one
+thread each beside the top's sign-off run; the two on the views took 9
+minutes, the two flat sessions 36.
+
+.. code-block:: text
+
+   51136 slacks compared at SS and FF, 2240 untimed on both sides, 0 timed on one side only
+   CHECK FAIL 16 boundary slacks differ by more than 30.0 ps and 0 are timed on one side only,
+              worst 32.6 ps (FF setup u_tile[0]/scan_in[6]), limit 30 ps
+
+The comparison by the pins' slack property had found 954 slacks over 30 ps,
+worst 51.4 ps, on the earlier top (cluster-checks-1). All 16 that remain are
+the setup slacks of tile 0's eight scan inputs at SS and FF, which come
+straight from the top's ports. Flat, each is 31.8 to 31.9 ps worse at SS and
+32.6 ps worse at FF than on the views, and its hold slack 23 to 25 ps better,
+the same for all eight chains:
+
+.. code-block:: text
+
+   corner  pin                      setup views / flat    hold views / flat
+   SS      u_tile[0]/scan_in[1]      17.90 / -13.93       549.37 / 572.42
+   SS      u_tile[0]/scan_in[6]     215.14 / 183.24       417.13 / 441.53
+   FF      u_tile[0]/scan_in[6]     514.81 / 482.21       248.05 / 272.62
+
+A shift of one sign in setup and the other in hold, equal on every chain, is
+what a later input-delay reference gives. The SDC counts port budgets from the
+register whose clock arrival is nearest the mean of all registers
+(``at_mean_arrival``); in the flat session the tiles' registers count in that
+mean, and on the views they do not, so the two sessions time the ports against
+different registers. This is reasoned from the tables; the reference register
+of each session was not printed. Tile pins reached only from the tiles or the
+top's registers differ by at most 30 ps. The check stays failed: it compares
+port paths under different budgets, and the harness does not yet hold both
+sessions to one reference register. It was not run on a bad input in this
+form.
+
+Flat, ``u_tile[0]/scan_in[1]`` misses setup at SS by 13.9 ps under the flat
+session's reference; sign-off, which times the top on the views, gives it
++17.9 ps.
