@@ -81,8 +81,8 @@ slack property, and the tile's port couplings grounded in the flat session)
 ran for the first time on a routed top: the run folder of cluster-signoff-2
 (its layout and parasitics) and the tile's run folder of tile-signoff-5, with
 the hand-off views of tile-rebuild-1. The four sessions ran at once on one
-thread each beside the top's sign-off run; the two on the views took 9
-minutes, the two flat sessions 36.
+thread each beside the top's sign-off run; the two on the views took 2
+minutes, the two flat sessions 28 and 29.
 
 .. code-block:: text
 
