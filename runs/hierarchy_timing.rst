@@ -109,8 +109,16 @@ what a later input-delay reference gives. The SDC counts port budgets from the
 register whose clock arrival is nearest the mean of all registers
 (``at_mean_arrival``); in the flat session the tiles' registers count in that
 mean, and on the views they do not, so the two sessions time the ports against
-different registers. This is reasoned from the tables; the reference register
-of each session was not printed. Tile pins reached only from the tiles or the
+different registers. A session of each form at SS that loaded the same files
+and read the SDC, run apart from the check, printed the chosen registers and
+the mean:
+
+.. code-block:: text
+
+   views  mean 458.4 ps over 4,989 register clock pins, reference g_pair[3].u_row_stage line_data_out[6]
+   flat   mean 485.1 ps over 49,165 register clock pins, reference u_tile[8]/u_bias_file.g_word[23].stored[23]
+
+The means differ by 26.7 ps at SS. Tile pins reached only from the tiles or the
 top's registers differ by at most 30 ps. The check stays failed: it compares
 port paths under different budgets, and the harness does not yet hold both
 sessions to one reference register. It was not run on a bad input in this
