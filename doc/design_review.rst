@@ -93,8 +93,11 @@ bench run, test or flow run that covers the case.
        each level and flat (cluster-checks-1: tile pins within 294.0 ps but
        40.1 ps apart, flat skew 101.6 ps, both missed); the tree rebuilt with
        a buffer at each tile pin (cluster-cts-5: 276.4 to 280.2 ps at the
-       tree; cluster-grt-4: 306.2 to 330.7 ps at global route, 24.5 ps apart,
-       not yet routed)
+       tree; cluster-grt-4: 306.2 to 330.7 ps at global route, 24.5 ps apart;
+       cluster-eco-3: 262.1 to 316.0 ps routed, 303.8 to 319.0 ps after the
+       ECO's delay stages by its estimate, not yet measured by the clock
+       report); the top's sign-off ``clocks`` (cluster-signoff-2: tree and
+       port skew pass, clock slew at TT missed on 3 pins)
    * - R11
      - The halo budget counted the sending half from the tile's clock pin.
      - minor

@@ -274,6 +274,60 @@ something is linked from the first column.
      - 
      - 0 (396 of 1,980 windows)
      - 4,637.3 um2 of top cells
+   * - `tile-rebuild-1 <tile_signoff.rst>`_
+     - 37313a4
+     - tile rebuilt from the committed flow, to views
+     - +2.9 (as tile-eco-5)
+     - 0
+     - +2.9
+     - 0
+     - 0 markers
+     - every stage figure as before
+   * - `cluster-cts-5 <cluster_clock.rst>`_
+     - 37313a4
+     - top rebuilt on the rebuilt tile's views, tree with a buffer at each tile pin
+     - -25.2 (scan inputs)
+     - -55.7
+     - +3.0 (FF)
+     - 
+     - 
+     - tile pins 276.4 to 280.2 ps
+   * - `cluster-grt-4 <cluster_clock.rst>`_
+     - 627a1eb
+     - top, global route
+     - -284.9 (tile 0 scan input)
+     - -290.1
+     - -92.5 (FF)
+     - 0
+     - 
+     - tile pins 306.2 to 330.7 ps
+   * - `cluster-route-3 <cluster_route.rst>`_
+     - 7a67141
+     - top, detailed route on 12 threads (2 h 4 min)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 566 mm of wire
+   * - `cluster-eco-3 <cluster_route.rst>`_
+     - f804e60, final stage 02631c1
+     - top, clock ECO (409 swaps), swap ECO, rerouting ECO with clock edit, GDS
+     - +15.0 (ECO's estimate)
+     - 0
+     - +7.2 (FF, estimate)
+     - 
+     - 0 markers
+     - tile pins 303.8 to 319.0 ps (estimate)
+   * - `cluster-signoff-2 <cluster_signoff.rst>`_
+     - 02631c1
+     - top, second whole sign-off run: FAIL, 25 passed
+     - +15.2
+     - 0
+     - -4.9 (FF), 3 endpoints
+     - 
+     - 0 (396 of 1,980 windows)
+     - 4,728.7 um2 of top cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -321,3 +375,7 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - 14f1807
      - cluster: levels, after tile-signoff-4 had ended
      - PARTIAL, levels passed
+   * - `hierarchy-3 <hierarchy_timing.rst>`_
+     - 7df0abb (run folder of cluster-signoff-2)
+     - boundary comparison by path search on the rebuilt routed top
+     - fail: 16 of 51,136 slacks over 30 ps, worst 32.6 ps, all tile 0 scan inputs from the ports

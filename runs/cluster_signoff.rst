@@ -106,6 +106,60 @@ are on the halo paths between tiles 7 and 8, where the top on the views reads
 the tile's registers spread over 60 ps, and tile 8's clock pin is 26 ps later
 than tile 7's. The difference was 71.7 ps on the stand-in top of hierarchy-2.
 
+cluster-signoff-2
+-----------------
+
+The second whole ``signoff run signoff/gsa_cluster.toml``, on the rebuilt top
+(cluster-route-3, cluster-eco-3, final stage of commit 02631c1), with 12 jobs
+beside the tile's run folder of tile-signoff-5 (``SIGNOFF_LEVELS=gsa_cluster
+SIGNOFF_JOBS=12 make signoff``). It took 63 minutes; drc ran through nearly all of
+it (3,784 s).
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.004944 ns, g_pair[6].g_column[0].u_column/g_ram[0].address[1] to ...g_ram[0].u_ram.u_ram/addr_in[1];
+                      3 of 20348 endpoints (and the same in mode shift); pending rows for setup at SS and hold at TT
+                      that nothing fails under any more
+         setup/func/SS +0.015179 ns (u_tile[15]/scan_out[0] to g_pair[0].g_column[0].u_column/cfg_valid, a scan path)
+         hold/func/TT  +0.009475 ns, hold/func/SS +0.024777 ns
+   FAIL  electrical   the pending row for slew, under which nothing fails any more (worst slew 0.268 ns at SS)
+   OPEN  clocks       slew/func/TT: 77.821 ps (at most 60), g_pair[7].u_row_stage/bus_tile_out[2]$_DFF_P_/CLK; 3 of 5595 pins
+   OPEN  lvs          wells: 3088 n-wells reach no tap, all inside the tiles (tried again, unchanged)
+   PASS  ir           drop/VDD 1.154 %, drop/VSS 1.2497 % (at most 1.5)
+   PASS  drc          3 of 3 items passed, 3784 s, on 396 of 1,980 windows
+   FAIL  record       power_mw 222.27, recorded as 166.58; setup_slack_ns 0.015179, recorded as -0.029081
+   PASS  lock, size, design, placement, structure, crossings, grid, parasitics, equiv, corners, macros, bench,
+         coverage, gatesim, constrained, exceptions, sdc, power, routing, mutants, rtl, levels, goals
+   figures: ... cell_area_um2=4728.7 wire_length_um=5.6743e+05 power_mw=222.27 setup_slack_ns=0.015179
+            hold_slack_ns=-0.004944 timed_endpoints=40904
+   SIGNOFF FAIL gsa_cluster (not signed off): 25 passed; failed: slack, electrical, record; open: lvs, clocks
+
+Setup now passes at every corner and mode, and so does slew. What is left:
+
+- Hold at FF, 3 endpoints. Two are address registers of one SRAM in column 12
+  (``g_pair[6].g_column[0]``): the rerouting ECO split their leaf net
+  (``clknet_4_10_0_clk_column_12_net``) and moved the SRAM's clock pin onto the
+  new buffer, which reaches it 54 ps after the launching registers' clock, so
+  the SRAM's 50 ps hold is missed by 4.9 ps. The third is
+  ``u_packet_decoder.bus_data[29]`` to ``seed_value[24]`` at -3.1 ps. The ECO
+  timed the nets it changed by placement estimates and read +7.2 ps of hold
+  before routing.
+- Clock slew at TT on three bus registers of row stage 7. Their leaf net was
+  split, but the split sorts the sinks by position and cuts them into halves:
+  the seven sinks 28 to 46 um east of the driver went to the new buffer, and
+  these three, 57 to 84 um west, stayed (read from the final database).
+- The wells item, a limit of the command (pending, 'tool:').
+- The record: power and setup slack moved with the rebuild. The figures were
+  recorded again from a ``--only power,slack --record`` run of the same
+  database (its own output folder).
+
+An earlier attempt of this run on the ECO's database before the final stage
+renamed cells ended in errors: Yosys refused the final netlist, since 25 cells
+of the clock ECO (the split leaves' buffers and the tile delay stages) had the
+names of nets, and the same 25 nets had no parasitics. ``final_names.tcl``
+now renames such cells in the final stage. That attempt was stopped after its
+timing checks.
+
 cluster-scan-1
 --------------
 
