@@ -151,7 +151,9 @@ Setup now passes at every corner and mode, and so does slew. What is left:
 - The wells item, a limit of the command (pending, 'tool:').
 - The record: power and setup slack moved with the rebuild. The figures were
   recorded again from a ``--only power,slack --record`` run of the same
-  database (its own output folder).
+  database (its own output folder). Power rose from 166.6 mW
+  (cluster-signoff-1) to 222.3 mW with the same tile power for each copy; the
+  cause has not been looked into.
 
 An earlier attempt of this run on the ECO's database before the final stage
 renamed cells ended in errors: Yosys refused the final netlist, since 25 cells
