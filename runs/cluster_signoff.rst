@@ -162,6 +162,29 @@ names of nets, and the same 25 nets had no parasitics. ``final_names.tcl``
 now renames such cells in the final stage. That attempt was stopped after its
 timing checks.
 
+cluster-checks-2 (unfinished)
+-----------------------------
+
+The scripts group of the same ``make signoff`` began on the run folders of
+cluster-signoff-2 and tile-signoff-5 (flat timing as of commit 253631b, which
+later commits did not change) and was still running at the end of the
+session. Flat timing at SS, 11 minutes:
+
+.. code-block:: text
+
+   setup SS WNS     -13.9 ps  TNS        -13.9 ps
+   hold  SS WNS      24.8 ps  TNS          0.0 ps
+   top to tile  setup     -13.9  scan_in[1] -> u_tile[0]/u_bias_file.g_word[10].stored[2]$_DFF_P_/SI
+   tile to top  setup      19.1  u_tile[15]/u_bias_file.g_word[14].stored[4]$_DFF_P_/QN -> g_pair[0].g_column[0].u_column_cfg_valid$_SDFF_PP0_/SI
+   tile to top  hold       99.0  u_tile[11]/u_control.complete$_SDFFE_PP0P_/QN -> g_pair[5].u_row_stage_complete_out$_DFF_P_/D
+   CHECK FAIL flat timing at SS: setup WNS -13.9 ps
+
+The one miss is tile 0's scan input 1 from its port, the path that
+hierarchy-3 found 31.8 ps worse flat than on the views because the SDC's port
+reference register differs between the two forms. Flat timing at FF, the
+boundary comparison, the clock report, the SLVT share, the pin checks and the
+simulations had not ended.
+
 cluster-scan-1
 --------------
 
