@@ -36,7 +36,7 @@ the boundary comparison on its run folder (hierarchy-3, scripts of commit
 FF, the clock report and the SLVT share are still those of cluster-checks-1 on
 the earlier top (database of commit b2a2559, scripts of
 commit 253631b), since the scripts have not yet run to their end on the
-rebuilt top. The README's figures were last updated after commit 7df0abb. The mutant figures of the cluster are from f24e20c.
+rebuilt top. The README's figures were last updated after commit 8ec8d3b. The mutant figures of the cluster are from f24e20c.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
