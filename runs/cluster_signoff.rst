@@ -181,9 +181,20 @@ session. Flat timing at SS, 11 minutes:
 
 The one miss is tile 0's scan input 1 from its port, the path that
 hierarchy-3 found 31.8 ps worse flat than on the views because the SDC's port
-reference register differs between the two forms. Flat timing at FF, the
-boundary comparison, the clock report, the SLVT share, the pin checks and the
-simulations had not ended.
+reference register differs between the two forms. Flat timing at FF, 11
+minutes:
+
+.. code-block:: text
+
+   setup FF WNS     244.5 ps  TNS          0.0 ps
+   hold  FF WNS      -4.9 ps  TNS        -12.9 ps
+   tile to tile hold       79.3  u_tile[7]/u_spins.spins[110]$_SDFFE_PP0P_/QN -> u_tile[8]/u_west.halo[110]$_SDFF_PP0_/D
+   top to tile  hold       87.2  g_pair[3].u_row_stage_bus_select_out[0]$_DFF_P_/QN -> u_tile[7]/g_lane[5].u_generator.state[2]$_DFF_P_/D
+
+The hold miss at FF is the top's own, the same as sign-off's (an SRAM's
+address inputs in column 12, -4.9 ps); boundary paths hold by 79.3 ps or
+more. The boundary comparison, the clock report, the SLVT share, the pin
+checks and the simulations had not ended.
 
 cluster-scan-1
 --------------

@@ -32,9 +32,8 @@ each. Tile figures are from tile-signoff-4 (commit b96e210), which
 tile-signoff-5 repeated on the rebuilt tile (commit fa1bc6f). Top figures are
 from cluster-signoff-2 (the rebuilt top, final stage of commit 02631c1) and
 the boundary comparison on its run folder (hierarchy-3, scripts of commit
-7df0abb); flat timing at SS is from cluster-checks-2 on the rebuilt top; flat timing at
-FF, the clock report and the SLVT share are still those of cluster-checks-1 on
-the earlier top (database of commit b2a2559, scripts of
+7df0abb); flat timing is from cluster-checks-2 on the rebuilt top; the clock report and
+the SLVT share are still those of cluster-checks-1 on the earlier top (database of commit b2a2559, scripts of
 commit 253631b), since the scripts have not yet run to their end on the
 rebuilt top. The README's figures were last updated after commit 8ec8d3b. The mutant figures of the cluster are from f24e20c.
 
@@ -46,7 +45,7 @@ rebuilt top. The README's figures were last updated after commit 8ec8d3b. The mu
 | hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
 | core clock at SS, top | 1.0 GHz | met, setup +15.2 ps (a scan path from tile 15 into the top's first chain) | cluster-signoff-2 |
 | hold at FF, top | 0 | -4.9 ps on 3 endpoints: two SRAM address inputs whose SRAM clock the ECO's leaf split made 54 ps later, and one packet decoder register at -3.1 ps | cluster-signoff-2 |
-| flat timing, SS and FF | met | rebuilt top at SS: setup -13.9 ps (tile 0's scan input 1 from its port, timed flat from another port reference register), hold +24.8 ps; FF not yet run to its end. Earlier top: SS setup -24.4 ps (row-stage paths), hold +7.3 ps; FF setup +266.9 ps, hold -13.4 ps inside a level | cluster-checks-2, cluster-checks-1 |
+| flat timing, SS and FF | met | rebuilt top at SS: setup -13.9 ps (tile 0's scan input 1 from its port, timed flat from another port reference register), hold +24.8 ps; at FF setup +244.5 ps, hold -4.9 ps inside the top (the SRAM address inputs of the sign-off miss), boundary paths hold by 79.3 ps or more. Earlier top: SS setup -24.4 ps (row-stage paths), hold +7.3 ps; FF setup +266.9 ps, hold -13.4 ps inside a level | cluster-checks-2, cluster-checks-1 |
 | sweep, sustained workload at degree 8 | 160 cycles | 156 cycles | tile-signoff-4 |
 | east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-1 |
 | top timing on tile models against flat | 30 ps | missed: 16 of 51,136 boundary slacks differ by more than 30 ps, worst 32.6 ps, all tile 0's scan inputs from the ports, whose budgets count from a different reference register flat (mean 485.1 ps) than on the views (458.4 ps); 954 and 51.4 ps by the pins' slack property on the earlier top | hierarchy-3, cluster-checks-1 |
@@ -103,8 +102,8 @@ Open:
   both to one reference, and this form of the check has not yet been seen to
   fail on a bad input.
 - The project's scripts have not yet run to their end on the rebuilt top:
-  flat timing at SS has (cluster-checks-2), while flat timing at FF, the
-  clock report, the SLVT share, the pin checks and the four-state and scan
+  flat timing at SS and FF has (cluster-checks-2), while the boundary
+  comparison in `make signoff`, the clock report, the SLVT share, the pin checks and the four-state and scan
   simulations have not, so their top figures are those of the earlier top
   (cluster-checks-1), including the tile pins' 40.1 ps spread there.
 - The routed trunk: before the ECO the rebuilt top's tile pins spread over
