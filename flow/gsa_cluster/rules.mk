@@ -22,7 +22,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 .PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
-  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster \
+  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster final-cluster \
   stage-report-cluster
 
 # estimated tile views, until the tile's own are given by TILE_VIEWS
@@ -81,6 +81,8 @@ CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/5_1_grt.odb
 CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_3_fillcell.odb constraints/gsa_cluster.sdc \
   $(addprefix $(CLUSTER_FLOW)/,eco_names.tcl eco_clock.tcl eco_tree.tcl clock_arrival.tcl global_route.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl)
+CLUSTER_ECO2_INPUTS = $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb constraints/gsa_cluster.sdc \
+  $(CLUSTER_FLOW)/eco_leaves.tcl $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_GDS) \
   $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl layer_rc.tcl)
 
@@ -108,7 +110,10 @@ $(CLUSTER_BUILD)/stamps/route: FORCE | $(CLUSTER_BUILD)/grt.done
 $(CLUSTER_BUILD)/stamps/eco: FORCE | $(CLUSTER_BUILD)/route.done
 	$(call cluster_stamp,$(CLUSTER_ECO_INPUTS),design tile views corners clock tree routing clock eco rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO) $(CLUSTER_ECO_THREADS))
 
-$(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco.done
+$(CLUSTER_BUILD)/stamps/eco2: FORCE | $(CLUSTER_BUILD)/eco.done
+	$(call cluster_stamp,$(CLUSTER_ECO2_INPUTS),design tile views corners clock tree routing rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS))
+
+$(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco2.done
 	$(call cluster_stamp,$(CLUSTER_FINAL_INPUTS),design tile views corners routing final gds,$(CLUSTER_DONT_USE))
 
 # Synthesis maps to RVT and LVT alone. SLVT serves the clock trunk and repair.
@@ -150,9 +155,9 @@ $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/stamps/route
 	$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repair on the routed database, in place of 5_route.odb; the router's own result stays as
-# 5_3_fillcell.odb. The clock cells of late registers take faster flavours first, and the
-# threshold swap repairs what it can with every wire kept. CLUSTER_ECO=route then edits the
+# Repair on the routed database; the router's own result stays as 5_3_fillcell.odb, and the
+# second round below takes this round's result. The clock cells of late registers take
+# faster flavours first, and the threshold swap repairs what it can with every wire kept. CLUSTER_ECO=route then edits the
 # clock (eco_tree.tcl), repairs setup, hold and slew with new cells and routes the changed
 # nets again, on CLUSTER_ECO_THREADS.
 CLUSTER_ECO ?= route
@@ -169,7 +174,24 @@ ifeq ($(CLUSTER_ECO),route)
 	$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_tree.tcl)
 endif
-	cp $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb $(CLUSTER_RESULTS)/5_route.odb
+	touch $@
+
+# Second ECO round, on the first round's result with parasitics extracted from it, in a
+# flow variant of its own (results/asap7/gsa_cluster/eco2), so that the first round's files
+# stay as they were. Its clock edit (eco_leaves.tcl) splits by place the leaves still over
+# CLOCK_SINK_SLEW, and its repairs then time every unchanged net on its routed wires: the
+# first round's hold repair timed its split leaves by placement estimates and left hold at
+# FF 4.9 ps short at sign-off (cluster-signoff-2). Its result takes the place of 5_route.odb.
+CLUSTER_ECO2 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco2
+$(CLUSTER_BUILD)/eco2.done: $(CLUSTER_BUILD)/stamps/eco2
+	mkdir -p $(CLUSTER_ECO2)
+	cp $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb $(CLUSTER_ECO2)/5_4_eco_first.odb
+	cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_ECO2)/5_route.sdc
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_first.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_first.odb ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_leaves.tcl)
+	cp $(CLUSTER_ECO2)/5_4_eco_route.odb $(CLUSTER_RESULTS)/5_route.odb
 	touch $@
 
 $(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/stamps/final
@@ -186,6 +208,7 @@ cts-cluster: $(CLUSTER_BUILD)/cts.done
 grt-cluster: $(CLUSTER_BUILD)/grt.done
 route-cluster: $(CLUSTER_BUILD)/route.done
 eco-cluster: $(CLUSTER_BUILD)/eco.done
+eco2-cluster: $(CLUSTER_BUILD)/eco2.done
 final-cluster: $(CLUSTER_BUILD)/final.done
 
 # placed timing at SS and a picture of the placed top
