@@ -20,7 +20,7 @@ done
 # The top on the tile's views and flat at both corners, four sessions of one thread at
 # once. Most of a session is the path search at each tile pin, which uses one thread.
 cd "$root"
-rm -f "$OUT"/slack_*.tsv "$OUT"/*.verdict
+rm -f "$OUT"/slack_*.tsv "$OUT"/reference_*.tsv "$OUT"/*.verdict
 for corner in $CORNERS; do
   for form in models flat; do
     (

@@ -52,7 +52,34 @@ if {$form eq "models"} {
   }
   load_flat $corner $::env(TILE_NETLIST) $::env(CLUSTER_NETLIST) $tile_spef $::env(CLUSTER_SPEF) $scratch
 }
-read_constraints $::env(CLUSTER_SDC)
+# The top's constraints, in a copy whose port budgets count from a register of the top's
+# own in both sessions (top_reference.tcl). Each session writes the register that it
+# chose, and the comparison fails unless the two sessions of a corner agree on it.
+set handle [open $::env(CLUSTER_SDC)]
+set text [read $handle]
+close $handle
+set hook "source [file join [file dirname [file normalize [info script]]] top_reference.tcl]"
+if {[regsub -all -line {^source \S*/sdc\.tcl$} $text "&\n$hook" text] != 1} {
+  done FAIL "$::env(CLUSTER_SDC) does not source the sign-off procedures exactly once"
+}
+set copy $scratch/gsa_cluster_reference.sdc
+set handle [open $copy w]
+puts -nonewline $handle $text
+close $handle
+read_constraints $copy
+if {![array exists ::top_reference] || ![array size ::top_reference]} {
+  done FAIL "the constraints chose no reference register"
+}
+set handle [open $out/reference_${form}_$corner.tsv.new w]
+puts $handle "clock\tpin\tregisters\tmean\toff"
+foreach clock [lsort [array names ::top_reference]] {
+  lassign $::top_reference($clock) pin registers means off
+  puts $handle "$clock\t$pin\t$registers\t[join [dict values $means] ,]\t$off"
+  puts [format "reference of %s: %s, mean %s ps over %d registers outside the tiles, %.2f ps from it" $clock $pin \
+    [join [lmap time [dict values $means] { format %.2f $time }] ,] $registers $off]
+}
+close $handle
+file rename -force $out/reference_${form}_$corner.tsv.new $out/reference_${form}_$corner.tsv
 
 # Endpoints that a path through any of the pins can reach
 set endpoint_pins {}

@@ -18,6 +18,38 @@ proc read_table {file} {
   return $rows
 }
 
+# Both sessions of a corner must count the port budgets from the same register.
+proc read_references {file} {
+  if {![file readable $file]} { done FAIL "missing reference table $file" }
+  set handle [open $file]
+  gets $handle
+  set rows {}
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] clock pin registers mean
+    dict set rows $clock [list $pin $registers $mean]
+  }
+  close $handle
+  if {![dict size $rows]} { done FAIL "no reference register in $file" }
+  return $rows
+}
+foreach corner $::env(CORNERS) {
+  set models [read_references $out/reference_models_$corner.tsv]
+  set flat [read_references $out/reference_flat_$corner.tsv]
+  if {[lsort [dict keys $models]] ne [lsort [dict keys $flat]]} {
+    done FAIL "the sessions at $corner chose references for different clocks"
+  }
+  dict for {clock row} $models {
+    lassign $row pin registers mean
+    lassign [dict get $flat $clock] flat_pin flat_registers flat_mean
+    set shown_means [lmap value [list $mean $flat_mean] { join [lmap time [split $value ,] { format %.2f $time }] , }]
+    puts "$corner $clock reference: $pin, mean [lindex $shown_means 0] ps over $registers registers on the views,\
+      [lindex $shown_means 1] ps over $flat_registers flat"
+    if {$pin ne $flat_pin || $registers != $flat_registers} {
+      done FAIL "the sessions at $corner count $clock from $pin ($registers registers) on the views and $flat_pin ($flat_registers) flat"
+    }
+  }
+}
+
 set differences {}
 set compared 0
 set untimed 0
