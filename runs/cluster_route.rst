@@ -180,3 +180,43 @@ placement until the final stage extracts them again. The tile pins' estimated
 spread after the edits is 15.2 ps at SS and 24.6 ps at FF (tiles 8 to 11 are
 late at FF and had no stage added, since they set the SS target). The whole
 sign-off run on the final database gives the measured figures.
+
+cluster-eco-4
+-------------
+
+The second ECO round (``make eco2-cluster``, commit 4cbabd4) read the first
+round's routed database (cluster-eco-3) with parasitics extracted from it, in
+the flow variant ``eco2``, and took 61 minutes on 12 threads: the extraction
+in under a minute, then the rerouting ECO with ``eco_leaves.tcl`` as its clock
+edit (detailed routing 51 minutes of it). Its own log:
+
+.. code-block:: text
+
+   worst slack max 16.82   worst slack min 0.11               (extracted, before the edits)
+   eco leaves: tile clock pins 314.6 to 333.7 ps at SS (spread 19.0), 194.7 to 212.7 ps at FF (spread 18.0)
+               on the first round's routed wires
+   eco leaves: clknet_1_0__leaf_clk_column_0_net split at the widest gap, 4 of 5 sinks moved, worst slew 94.0 ps
+   eco leaves: clknet_1_1__leaf_clk_column_15_net split at the widest gap, 1 of 3 sinks moved, worst slew 88.0 ps
+   eco leaves: clknet_3_4__leaf_clk_gated_7 split at the widest gap, 3 of 6 sinks moved, worst slew 80.0 ps
+   repair_design: 1 buffer on 1 net with a slew violation
+   repair_timing -setup: no setup violations found
+   repair_timing -hold: 117 endpoints under the 10 ps margin, 12 hold buffers
+   worst slack max 16.28   worst slack min 10.01              (placement estimates on the 9 changed nets)
+   eco: 566 nets to route again, 344 of them only for lying over changed cells
+
+   pass   markers   minutes
+   0        1,678     23.8
+   1           73     23.4
+   2 to 6  30, 6, 6, 3, 0   3.5
+
+The first round's tile clock pins, which its own log had estimated at 15.2 ps
+apart at SS and 24.6 ps at FF, are 19.0 ps and 18.0 ps apart on their routed
+wires, the latest at 333.7 ps at SS. The three leaves that it split
+are the three still over 60 ps at SS on their wires; the third is the one whose
+three far sinks failed clock slew at TT in cluster-signoff-2, and the cut at
+the widest gap moved exactly those three. Hold at FF read 0.11 ps at worst
+before the repairs against sign-off's -4.9 ps on the same database; the
+repair then found 117 endpoints under its 10 ps margin on the extracted wires,
+from an SRAM data input of row pair 5 at 0.11 ps, and its 12 buffers brought
+them all to the margin by its own timing. Wire length is
+567.5 mm, 0.8 mm more than the first round's.

@@ -127,3 +127,49 @@ form.
 Flat, ``u_tile[0]/scan_in[1]`` misses setup at SS by 13.9 ps under the flat
 session's reference; sign-off, which times the top on the views, gives it
 +17.9 ps.
+
+hierarchy-4
+===========
+
+The boundary comparison with one reference register for both sessions
+(``top_reference.tcl``, commit 99753da) ran on the same inputs as
+hierarchy-3: the run folder of cluster-signoff-2, the tile's run folder of
+tile-signoff-5 and the hand-off views of tile-rebuild-1, four sessions of one
+thread beside the top's second ECO round. Both forms chose the same register
+at each corner, over the same 4,973 registers outside the tiles:
+
+.. code-block:: text
+
+   SS clk reference: g_pair[7].g_column[0].u_column_lane_valid$_SDFF_PP0_/CLK, mean 458.86 ps over 4973 registers
+                     on the views, 458.86 ps over 4973 flat
+   SS host_clk reference: u_host_if.u_in_fifo.g_word[3].word_data[10]$_DFF_P_/CLK, mean 205.67 ps over 654 registers
+   FF clk reference: g_pair[7].u_row_stage_return_half_out$_DFF_P_/CLK, mean 308.09 ps over 4973 registers
+   FF host_clk reference: u_host_if.u_in_fifo.g_word[5].word_data[21]$_DFF_P_/CLK, mean 113.03 ps over 654 registers
+
+   corner check pin                                top      flat difference  other end
+   SS     hold  u_tile[15]/scan_out[4]           406.2     401.6        4.6  top
+   SS     setup u_tile[15]/scan_out[4]           350.2     354.7        4.5  top
+   SS     hold  u_tile[6]/scan_out[7]            418.1     413.9        4.2  u_tile[7]/scan_in[7]
+   51136 slacks compared at SS and FF, 2240 untimed on both sides, 0 timed on one side only
+   CHECK PASS 51136 boundary slacks agree, worst 4.6 ps (SS hold u_tile[15]/scan_out[4]), limit 30 ps
+
+Tile 0's scan inputs, 32.6 ps apart in hierarchy-3, now agree within the
+4.6 ps of the worst pin. The first attempt of this run ended without a verdict
+in both flat sessions (``invalid command name "}"``), because ``boundary.tcl``
+was edited while they were reading it; the harness reported it as a failure
+(``sta ended without a verdict``), and the run was started again.
+
+The comparison's own test of the reference was seen to fail on two altered
+copies of these tables: a flat reference register renamed at SS, and a register
+count changed at FF.
+
+The check was then seen to fail on a bad input: the same run with a copy of
+the SS view in which the four delay tables of ``halo_east_out[0]`` are 60 ps
+slower (``slow_arc.py``), which every tile's view carries:
+
+.. code-block:: text
+
+   SS     setup u_tile[3]/halo_east_out[0]       454.7     517.8       63.1  u_tile[4]/halo_west_in[0]
+   SS     setup u_tile[4]/halo_west_in[0]        454.7     517.8       63.1  u_tile[3]/halo_east_out[0]
+   CHECK FAIL 60 boundary slacks differ by more than 30.0 ps and 0 are timed on one side only,
+              worst 63.1 ps (SS setup u_tile[3]/halo_east_out[0]), limit 30 ps
