@@ -328,6 +328,16 @@ something is linked from the first column.
      - 
      - 0 (396 of 1,980 windows)
      - 4,728.7 um2 of top cells
+   * - `cluster-eco-4 <cluster_route.rst>`_
+     - 4cbabd4
+     - top, second ECO round on extracted parasitics: three leaves split at the widest gap, 12
+       hold buffers, rerouting ECO, GDS
+     - +16.3 (ECO's figure)
+     - 0
+     - +10.0 (FF, ECO's figure)
+     - 
+     - 0 markers
+     - tile pins 314.6 to 333.7 ps, 19.0 ps apart on the first round's routed wires
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -379,3 +389,13 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - 7df0abb (run folder of cluster-signoff-2)
      - boundary comparison by path search on the rebuilt routed top
      - fail: 16 of 51,136 slacks over 30 ps, worst 32.6 ps, all tile 0 scan inputs from the ports
+   * - `cluster-checks-2 <cluster_signoff.rst>`_
+     - e9d177f (run folder of cluster-signoff-2)
+     - flat timing at SS and FF on the rebuilt top (unfinished run of the scripts)
+     - SS setup -13.9 ps (tile 0's scan input 1 from its port), hold +24.8 ps; FF setup +244.5 ps,
+       hold -4.9 ps inside the top
+   * - `hierarchy-4 <hierarchy_timing.rst>`_
+     - 99753da (run folder of cluster-signoff-2)
+     - boundary comparison with one reference register for both sessions; then on a view with one
+       arc 60 ps slower
+     - pass: 51,136 slacks within 4.6 ps; the bad view fails with 60 slacks over 30 ps, worst 63.1 ps

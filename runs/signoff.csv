@@ -7,11 +7,11 @@ gsa_cluster,core_area_um2,191180
 gsa_cluster,die_area_um2,196866
 gsa_cluster,excepted_endpoints,684
 gsa_cluster,exceptions,12
-gsa_cluster,hold_slack_ns,-0.004944
+gsa_cluster,hold_slack_ns,0.000732
 gsa_cluster,max_delays_ns,1
 gsa_cluster,period_ns,1
-gsa_cluster,power_mw,222.273
-gsa_cluster,setup_slack_ns,0.015179
+gsa_cluster,power_mw,222.307
+gsa_cluster,setup_slack_ns,0.016665
 gsa_cluster,synth_cells,24727
 gsa_cluster,timed_endpoints,40904
 gsa_cluster,wire_length_um,560911

@@ -182,3 +182,19 @@ proc done {verdict reason} {
   flush stdout
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
+
+# A table written by these scripts: a header line, then tab-separated rows, keyed by the
+# first field. It fails on a missing file and on a table without rows.
+proc read_rows {file what} {
+  if {![file readable $file]} { done FAIL "missing table $file" }
+  set handle [open $file]
+  gets $handle
+  set rows {}
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    dict set rows [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $handle
+  if {![dict size $rows]} { done FAIL "no $what in $file" }
+  return $rows
+}

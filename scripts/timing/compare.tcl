@@ -4,37 +4,10 @@ set out $::env(OUT)
 set limit 30.0
 set shown [expr {[info exists ::env(SHOWN)] ? $::env(SHOWN) : 10}]
 
-proc read_table {file} {
-  if {![file readable $file]} { done FAIL "missing table $file" }
-  set handle [open $file]
-  gets $handle
-  set rows {}
-  while {[gets $handle line] >= 0} {
-    lassign [split $line \t] pin arc setup hold other
-    dict set rows $pin [list $arc $setup $hold $other]
-  }
-  close $handle
-  if {![dict size $rows]} { done FAIL "no tile pins in $file" }
-  return $rows
-}
-
 # Both sessions of a corner must count the port budgets from the same register.
-proc read_references {file} {
-  if {![file readable $file]} { done FAIL "missing reference table $file" }
-  set handle [open $file]
-  gets $handle
-  set rows {}
-  while {[gets $handle line] >= 0} {
-    lassign [split $line \t] clock pin registers mean
-    dict set rows $clock [list $pin $registers $mean]
-  }
-  close $handle
-  if {![dict size $rows]} { done FAIL "no reference register in $file" }
-  return $rows
-}
 foreach corner $::env(CORNERS) {
-  set models [read_references $out/reference_models_$corner.tsv]
-  set flat [read_references $out/reference_flat_$corner.tsv]
+  set models [read_rows $out/reference_models_$corner.tsv "reference register"]
+  set flat [read_rows $out/reference_flat_$corner.tsv "reference register"]
   if {[lsort [dict keys $models]] ne [lsort [dict keys $flat]]} {
     done FAIL "the sessions at $corner chose references for different clocks"
   }
@@ -55,8 +28,8 @@ set compared 0
 set untimed 0
 set one_sided {}
 foreach corner $::env(CORNERS) {
-  set models [read_table $out/slack_models_$corner.tsv]
-  set flat [read_table $out/slack_flat_$corner.tsv]
+  set models [read_rows $out/slack_models_$corner.tsv "tile pins"]
+  set flat [read_rows $out/slack_flat_$corner.tsv "tile pins"]
   # a view pin without an arc (the supply pins) may be missing from the netlist
   set unmatched {}
   foreach pin [lsort -unique [concat [dict keys $models] [dict keys $flat]]] {

@@ -17,25 +17,11 @@ proc port_group {port} {
   }
 }
 
-proc read_figures {file} {
-  if {![file readable $file]} { done FAIL "missing table $file" }
-  set handle [open $file]
-  gets $handle
-  set rows {}
-  while {[gets $handle line] >= 0} {
-    set fields [split $line \t]
-    dict set rows [lindex $fields 0] [lrange $fields 1 end]
-  }
-  close $handle
-  if {![dict size $rows]} { done FAIL "no ports in $file" }
-  return $rows
-}
-
 # comparison of the two tables
 if {$form eq "compare"} {
   set limit 30.0
-  set netlist [read_figures $out/netlist_$corner.tsv]
-  set view [read_figures $out/view_$corner.tsv]
+  set netlist [read_rows $out/netlist_$corner.tsv ports]
+  set view [read_rows $out/view_$corner.tsv ports]
   # a port without figures may be missing on the other side
   set one_sided {}
   foreach {table other} [list $netlist $view $view $netlist] {
