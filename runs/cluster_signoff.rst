@@ -222,3 +222,106 @@ The wells item was tried again with ``signoff run signoff/gsa_cluster.toml
 unchanged: 3,088 n-wells reach no tap, all inside the tiles, while the same
 report says that the tiles were traced to their pins and not checked inside.
 The pending row keeps its reason.
+
+cluster-signoff-3
+-----------------
+
+The top's database after the second ECO round (cluster-eco-4, final stage of
+commit 4cbabd4) was first run for slack, clocks and power alone (5 minutes, 12
+jobs, its own output folder):
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed: nothing fails under the pending row for hold at FF
+   FAIL  clocks       16 of 17 items passed: nothing fails under the pending row for slew at TT
+   PASS  power        222.31 mW
+   figures: power_mw=222.31 setup_slack_ns=0.016665 hold_slack_ns=0.000732
+
+Both misses of cluster-signoff-2 were gone, and their two rows were removed
+from ``signoff/pending``. A ``--only power,slack --record`` run (8 minutes)
+wrote the power and slack figures to ``runs/signoff.csv``. The whole
+``signoff run signoff/gsa_cluster.toml`` then took 77 minutes on 9 jobs beside
+the project's scripts (drc 4,585 s on 396 windows):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed (setup +16.7 ps at SS, a scan path from tile 15 into the top's
+                      first chain; hold +0.7 ps at FF)
+   PASS  clocks       16 of 16 items passed
+   PASS  ir, drc, routing, electrical, equiv, rtl, mutants, gatesim, bench, levels, goals and the rest:
+         28 passed
+   OPEN  lvs          wells: 3088 n-wells reach no tap, all inside the tiles (pending, 'tool:')
+   FAIL  record       cell_area_um2: 4741.2, recorded as 4637.3 (within 92.7)
+   figures: cell_area_um2=4741.2 wire_length_um=5.6753e+05 power_mw=222.31 setup_slack_ns=0.016665
+            hold_slack_ns=0.000732 timed_endpoints=40904
+   SIGNOFF FAIL gsa_cluster (not signed off): 28 passed; failed: record; open: lvs
+
+The one failure is the record: the cell area on record was still that of
+cluster-signoff-1, which cluster-signoff-2's 4,728.7 um2 had met by 1.3 um2
+and the second round's hold buffers and leaf copies now pass by 12.5 um2. A
+``--only size,placement,routing --record`` run (11 minutes) wrote the cell
+area and wire length of this database, and the whole run was started again
+(cluster-signoff-4).
+
+Power, 222.31 mW, as the power check counts it on this database: 90.6 mW from
+the SRAMs' own Liberty view (each 2.69 mW of internal power, the view's
+1.345 pJ on every clock edge, which no enable gates, and 0.13 mW of leakage),
+64.0 mW of the specification's 2 mW for each SRAM on top of that, 55.3 mW
+for the sixteen tiles (3.457 mW each, from the tile's own run), and 12.4 mW
+of the top's standard cells (clock tree 7.5, registers 4.0, logic 1.0). The
+breakdown of cluster-signoff-1's 166.6 mW was not kept, so the rise is not
+traced to a part.
+
+cluster-checks-3
+----------------
+
+``flow/signoff_run.sh scripts`` (the scripts group of ``make signoff``, commit
+8cc4b90 for the comparison's table reader, 99753da for the rest) on the run
+folders of cluster-signoff-3 and tile-signoff-5, beside that sign-off run:
+
+.. code-block:: text
+
+   step                     result  seconds
+   flat-ss                  FAIL     658   setup WNS -13.5 ps (scan_in[1] -> u_tile[0]/...stored[2]/SI), hold WNS +24.8 ps
+   flat-ff                  PASS     622   setup WNS 247.5 ps, hold WNS 0.7 ps
+   boundary                 PASS    1779   51136 boundary slacks agree, worst 4.6 ps (SS hold u_tile[15]/scan_out[4])
+   clocks                   FAIL     925   flat skew at SS 108.2 ps over 100
+   slvt-tile                PASS       2   SLVT 1.47% of 27911 cells
+   slvt-cluster             PASS       3   SLVT 1.45% of 479358 cells
+   pins-tile                PASS       2   all checks passed
+   floorplan-check-cluster  PASS      18   all checks passed
+   tile-in-top              PASS     168   gsa_tile in the top's GDS equals the tile's GDS on every layer
+   xcheck-cluster           PASS     223   676 clk and 338 host_clk samples, 48 commands, 55 response words
+   scan-tile                PASS      32   8 chains, 2762 flops, 642 cycles
+
+The clock report at SS:
+
+.. code-block:: text
+
+   tile   tile registers      2762    175.6    210.8    235.6     60.0
+   top    top registers       4941    413.0    458.9    490.4     77.5
+   top    sram clock pins       32    427.6    462.7    488.3     60.6
+   top    tile clock pins       16    295.1    303.0    310.9     15.9
+   top to the farthest tile clock pin          310.9 ps, target  345 ps, met
+   spread between tile clock pins               15.9 ps, target   20 ps, met
+   flat   tile registers     44192    444.6    488.0    521.2     76.6
+   flat insertion delay                        521.2 ps, target  595 ps, met
+   flat skew                                   108.2 ps, target  100 ps, missed
+
+At FF the tile pins spread 18.2 ps (farthest 227.5 ps) and the flat skew is
+99.7 ps. The tile pins now meet the plan's 20 ps at both corners. The flat
+skew at SS misses by 8.2 ps: 148 of the top's registers arrive before
+421.2 ps (521.2 less 100), all in row pairs 2 and 3, nearest the clock root
+(the earliest, ``g_pair[2].g_column[0].u_column_g_ram[0].fetch``, at
+413.0 ps), while the latest tile registers are in tiles 0 and 7 at 521.2 ps.
+The clock ECO only makes late registers' clock cells faster; it does not slow
+early ones.
+
+Flat setup at SS misses only on tile 0's scan inputs from the top's ports, as
+in cluster-checks-2. Flat, the SDC counts port budgets from a tile register
+(the mean of all 49,165 registers); on the views, and in the boundary
+comparison, which holds both forms to one register of the top's own, the path
+passes. The path is the scan input's token budget in function mode (1% of the
+period): 320 ps of buffers across 420 um at the top and four hold delay cells
+(HB4, 540 ps) inside the tile, which the tile's hold repair placed for the
+scan input's hold.
