@@ -94,17 +94,21 @@ bench run, test or flow run that covers the case.
        40.1 ps apart, flat skew 101.6 ps, both missed); the tree rebuilt with
        a buffer at each tile pin (cluster-cts-5: 276.4 to 280.2 ps at the
        tree; cluster-grt-4: 306.2 to 330.7 ps at global route, 24.5 ps apart;
-       cluster-eco-3: 262.1 to 316.0 ps routed, 303.8 to 319.0 ps after the
-       ECO's delay stages by its estimate, not yet measured by the clock
-       report); the top's sign-off ``clocks`` (cluster-signoff-2: tree and
-       port skew pass, clock slew at TT missed on 3 pins)
+       cluster-eco-3: 262.1 to 316.0 ps routed, then delay stages); the clock
+       report on the second ECO round's database (cluster-checks-3: tile pins
+       295.1 to 310.9 ps, 15.9 ps apart at SS and 18.2 ps at FF, met; flat
+       insertion 521.2 ps met, flat skew 108.2 ps at SS missed by 8.2 ps,
+       99.7 ps at FF); the top's sign-off ``clocks`` (cluster-signoff-3 and
+       cluster-signoff-4: pass)
    * - R11
      - The halo budget counted the sending half from the tile's clock pin.
      - minor
      - Both halves count from the registers' mean clock arrival.
      - tile constraints, view check against the tile netlist (tile-checks-1),
        boundary comparison with flat timing (cluster-checks-1: tile to tile
-       halo setup differs by up to 51.4 ps, over the 30 ps limit)
+       halo setup differed by up to 51.4 ps; cluster-checks-3, by path search
+       with both forms on one port reference register: every boundary slack
+       within 4.6 ps)
    * - R12
      - The SRAMs' M4 supply stripes under an M1 to M4 obstruction have no path
        to the top grid.

@@ -399,3 +399,10 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - boundary comparison with one reference register for both sessions; then on a view with one
        arc 60 ps slower
      - pass: 51,136 slacks within 4.6 ps; the bad view fails with 60 slacks over 30 ps, worst 63.1 ps
+   * - `cluster-checks-3 <cluster_signoff.rst>`_
+     - 99753da, 8cc4b90 (run folders of cluster-signoff-3 and tile-signoff-5)
+     - project scripts on the second ECO round's database: flat timing, boundary, clocks, SLVT,
+       pins, floorplan, tile cell in the top's GDS, four-state and scan simulations
+     - flat SS setup -13.5 ps (tile 0's scan inputs from the ports) and flat skew at SS 108.2 ps
+       fail; boundary within 4.6 ps, tile pins 15.9 ps apart, SLVT, pins, floorplan, tile cell,
+       four-state and both scan simulations pass

@@ -277,7 +277,8 @@ cluster-checks-3
 
 ``flow/signoff_run.sh scripts`` (the scripts group of ``make signoff``, commit
 8cc4b90 for the comparison's table reader, 99753da for the rest) on the run
-folders of cluster-signoff-3 and tile-signoff-5, beside that sign-off run:
+folders of cluster-signoff-3 and tile-signoff-5, beside that sign-off run and
+the next; 102 minutes in all:
 
 .. code-block:: text
 
@@ -293,6 +294,8 @@ folders of cluster-signoff-3 and tile-signoff-5, beside that sign-off run:
    tile-in-top              PASS     168   gsa_tile in the top's GDS equals the tile's GDS on every layer
    xcheck-cluster           PASS     223   676 clk and 338 host_clk samples, 48 commands, 55 response words
    scan-tile                PASS      32   8 chains, 2762 flops, 642 cycles
+   scan-cluster             PASS    1705   9 chains, 49741 flops, 6447 cycles (compile 81 s, simulation 1,624 s)
+   total                    FAIL    6137   2 of 12 steps failed
 
 The clock report at SS:
 
