@@ -338,6 +338,24 @@ something is linked from the first column.
      - 
      - 0 markers
      - tile pins 314.6 to 333.7 ps, 19.0 ps apart on the first round's routed wires
+   * - `cluster-signoff-3 <cluster_signoff.rst>`_
+     - 4cbabd4
+     - top, third whole sign-off run: FAIL, 28 passed; only the cell area on record failed
+     - +16.7
+     - 0
+     - +0.7 (FF)
+     - 
+     - 0 (396 of 1,980 windows)
+     - 4,741.2 um2 of top cells
+   * - `cluster-signoff-4 <cluster_signoff.rst>`_
+     - 4cbabd4 (record of 92a9da4)
+     - top, fourth whole sign-off run: OPEN, 29 passed, lvs wells open ('tool:')
+     - +16.7
+     - 0
+     - +0.7 (FF)
+     - 
+     - 0 (396 of 1,980 windows)
+     - 4,741.2 um2 of top cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -328,3 +328,34 @@ passes. The path is the scan input's token budget in function mode (1% of the
 period): 320 ps of buffers across 420 um at the top and four hold delay cells
 (HB4, 540 ps) inside the tile, which the tile's hold repair placed for the
 scan input's hold.
+
+cluster-signoff-4
+-----------------
+
+The whole ``signoff run signoff/gsa_cluster.toml`` again on the same database
+(cluster-eco-4, final stage of commit 4cbabd4), after the cell area and wire
+length had been recorded (commit 92a9da4): 66 minutes on 11 jobs, drc 3,963 s
+on 396 windows.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks, ir, drc, routing, electrical, equiv, rtl, mutants, gatesim, bench, coverage, levels, goals,
+         record and the rest: 29 passed
+   OPEN  lvs          wells: 3088 n-wells reach no tap, all inside the sixteen tiles (pending, 'tool:')
+   figures: cell_area_um2=4741.2 wire_length_um=5.6753e+05 power_mw=222.31 setup_slack_ns=0.016665
+            hold_slack_ns=0.000732 timed_endpoints=40904 exceptions=12 excepted_endpoints=684
+   SIGNOFF OPEN gsa_cluster (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna,
+                rebuilt, faults
+
+Every check passes but the wells item, which the command cannot judge inside a
+hardened block and which ``scripts/layout/tile_in_top.py`` stands in for
+(cluster-checks-3). Setup is +16.7 ps at SS (a scan path from tile 15 into the
+top's first chain) and hold +0.7 ps at FF (an SRAM data input of row pair 2,
+``g_pair[2].u_row_stage/bus_data_out[39]`` into
+``g_pair[2].g_column[1].u_column/g_ram[1]``, whose register is clocked through
+the row stage's clock gate and whose SRAM from the ungated column tree). The
+second ECO round's own timing had read +10.0 ps of hold after its repair on
+the same wires; both buffers on this path come from the first round, so the
+path was timed on extracted parasitics there, and the 9 ps between the two
+figures is not explained.
