@@ -133,6 +133,19 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 export TILE_CLOCK_TOLERANCE = 8
 export CLOCK_SINK_SLEW = 60
 
+#: early eco
+# third ECO round (eco_early.tcl): clock branches whose top registers arrive before the
+# latest tile register less 93 ps are made later. Flat timing of the second round's
+# database (cluster-checks-3) put the latest tile register at 521.2 ps at SS and 366.1 ps
+# at FF, so the plan's 100 ps of skew is kept with 7 ps to spare. A branch moves only
+# while its latest register stays 10 ps under those.
+export CLOCK_EARLY_SLOW = 428
+export CLOCK_EARLY_FAST = 273
+export CLOCK_LATE_SLOW = 511
+export CLOCK_LATE_FAST = 356
+# buffers tried after a branch's topmost clock cell, shortest delay first
+export CLOCK_EARLY_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
 #: final
 # final report: cells named as a net renamed (final_names.tcl), then grid analysis above M6
 # (layer_rc.tcl, which final_names.tcl sources)

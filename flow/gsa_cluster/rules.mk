@@ -22,7 +22,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 .PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
-  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster final-cluster \
+  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster eco3-cluster final-cluster \
   stage-report-cluster
 
 # estimated tile views, until the tile's own are given by TILE_VIEWS
@@ -83,8 +83,11 @@ CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_3_fillcell.odb constraints/gsa_cluster
   $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl)
 CLUSTER_ECO2_INPUTS = $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb constraints/gsa_cluster.sdc \
   $(CLUSTER_FLOW)/eco_leaves.tcl $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl)
+CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.sdc \
+  $(addprefix $(CLUSTER_FLOW)/,eco_early.tcl eco_cell_names.tcl cell_names.tcl) \
+  $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_GDS) \
-  $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl layer_rc.tcl)
+  $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl cell_names.tcl layer_rc.tcl)
 
 $(CLUSTER_BUILD)/stamps/synth: FORCE | $(CLUSTER_ESTIMATE)/gsa_tile.lef
 	$(call cluster_stamp,$(CLUSTER_SYNTH_INPUTS),design tile views corners synthesis,$(CLUSTER_DONT_USE))
@@ -113,7 +116,10 @@ $(CLUSTER_BUILD)/stamps/eco: FORCE | $(CLUSTER_BUILD)/route.done
 $(CLUSTER_BUILD)/stamps/eco2: FORCE | $(CLUSTER_BUILD)/eco.done
 	$(call cluster_stamp,$(CLUSTER_ECO2_INPUTS),design tile views corners clock tree routing rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS))
 
-$(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco2.done
+$(CLUSTER_BUILD)/stamps/eco3: FORCE | $(CLUSTER_BUILD)/eco2.done
+	$(call cluster_stamp,$(CLUSTER_ECO3_INPUTS),design tile views corners clock tree routing rerouting eco early eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS))
+
+$(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco3.done
 	$(call cluster_stamp,$(CLUSTER_FINAL_INPUTS),design tile views corners routing final gds,$(CLUSTER_DONT_USE))
 
 # Synthesis maps to RVT and LVT alone. SLVT serves the clock trunk and repair.
@@ -181,7 +187,7 @@ endif
 # stay as they were. Its clock edit (eco_leaves.tcl) splits by place the leaves still over
 # CLOCK_SINK_SLEW, and its repairs then time every unchanged net on its routed wires: the
 # first round's hold repair timed its split leaves by placement estimates and left hold at
-# FF 4.9 ps short at sign-off (cluster-signoff-2). Its result takes the place of 5_route.odb.
+# FF 4.9 ps short at sign-off (cluster-signoff-2).
 CLUSTER_ECO2 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco2
 $(CLUSTER_BUILD)/eco2.done: $(CLUSTER_BUILD)/stamps/eco2
 	mkdir -p $(CLUSTER_ECO2)
@@ -191,7 +197,24 @@ $(CLUSTER_BUILD)/eco2.done: $(CLUSTER_BUILD)/stamps/eco2
 	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_first.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_first.odb ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_leaves.tcl)
-	cp $(CLUSTER_ECO2)/5_4_eco_route.odb $(CLUSTER_RESULTS)/5_route.odb
+	touch $@
+
+# Third ECO round, on the second round's result with parasitics extracted from it, in flow
+# variant eco3. Its clock edit (eco_early.tcl) makes later the branches whose top registers
+# arrive so early that flat skew at SS was 108.2 ps (cluster-checks-3), and its repairs
+# then restore setup and hold around them. Its result takes the place of 5_route.odb.
+CLUSTER_ECO3 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco3
+$(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
+	mkdir -p $(CLUSTER_ECO3)
+	cp $(CLUSTER_ECO2)/5_4_eco_route.odb $(CLUSTER_ECO3)/5_4_eco_second.odb
+	cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_ECO3)/5_route.sdc
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_cell_names.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_names ECO_INPUT=5_4_eco_second.odb ECO_OUTPUT=5_4_eco_named.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_named.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_named.odb ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_early.tcl)
+	cp $(CLUSTER_ECO3)/5_4_eco_route.odb $(CLUSTER_RESULTS)/5_route.odb
 	touch $@
 
 $(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/stamps/final
@@ -209,6 +232,7 @@ grt-cluster: $(CLUSTER_BUILD)/grt.done
 route-cluster: $(CLUSTER_BUILD)/route.done
 eco-cluster: $(CLUSTER_BUILD)/eco.done
 eco2-cluster: $(CLUSTER_BUILD)/eco2.done
+eco3-cluster: $(CLUSTER_BUILD)/eco3.done
 final-cluster: $(CLUSTER_BUILD)/final.done
 
 # placed timing at SS and a picture of the placed top
