@@ -356,6 +356,26 @@ something is linked from the first column.
      - 
      - 0 (396 of 1,980 windows)
      - 4,741.2 um2 of top cells
+   * - `cluster-eco-5 <cluster_route.rst>`_
+     - 2e986a2
+     - top, third ECO round: cells renamed before extraction, eight early clock branches made later
+       (four flavour swaps, four buffers), 3 hold buffers, rerouting ECO, GDS
+     - +7.2 (extracted after routing)
+     - 0
+     - +0.8 (FF, extracted after routing)
+     - 
+     - 0 markers
+     - top registers 430.4 to 490.4 ps at SS (413.0 before)
+   * - `cluster-signoff-5 <cluster_signoff.rst>`_
+     - 2e986a2 (record of 70dbb48)
+     - top, fifth whole sign-off run: OPEN, 29 passed, lvs wells open ('tool:'); report lost with
+       the build folder before it was read in full
+     - +7.2
+     - 0
+     - +0.8 (FF)
+     - 
+     - pass
+     - 4,747.8 um2 of top cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -424,3 +444,9 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - flat SS setup -13.5 ps (tile 0's scan inputs from the ports) and flat skew at SS 108.2 ps
        fail; boundary within 4.6 ps, tile pins 15.9 ps apart, SLVT, pins, floorplan, tile cell,
        four-state and both scan simulations pass
+   * - `cluster-checks-4 <cluster_signoff.rst>`_
+     - 2e986a2 (run folders of cluster-signoff-5's record run and tile-signoff-5)
+     - project scripts on the third ECO round's database (unfinished: cut off after the boundary
+       comparison)
+     - flat SS setup -15.3 ps (tile 0's scan input 1 from its port) fails, hold +15.1 ps; FF setup
+       +247.7 ps, hold +0.8 ps; boundary within 4.6 ps; clock report and the rest not run to the end

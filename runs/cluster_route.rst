@@ -220,3 +220,80 @@ repair then found 117 endpoints under its 10 ps margin on the extracted wires,
 from an SRAM data input of row pair 5 at 0.11 ps, and its 12 buffers brought
 them all to the margin by its own timing. Wire length is
 567.5 mm, 0.8 mm more than the first round's.
+
+cluster-eco-5
+-------------
+
+The third ECO round (``make eco3-cluster``, commit 2e986a2) read the second
+round's routed database (cluster-eco-4) in the flow variant ``eco3``: cells
+named as a net renamed (25 cells: the first round's split leaves and the
+tile pins' delay stages), the parasitics extracted, then the rerouting ECO
+with ``eco_early.tcl`` as its clock edit. 52 minutes on 12 threads, detailed
+routing 40 of them. Its own log:
+
+.. code-block:: text
+
+   worst slack max 16.66   worst slack min 0.73               (extracted, before the edits)
+   eco early: before, 4973 clock pins, 413.0 to 490.4 ps at SS (312 early), 266.4 to 350.4 ps at FF (75 early)
+   eco early: clk_gates_7   (208 clock pins) BUFx16f_SL to BUFx16f_R              421.0 -> 431.3 ps at SS
+   eco early: clk_delay_6_1 (152 clock pins) a buffer BUFx4f_R after it            415.4 -> 430.5 ps at SS
+   eco early: clk_gates_6   ( 80 clock pins) BUFx16f_SL to BUFx16f_R              269.8 -> 274.5 ps at FF
+   eco early: clk_delay_4_1 (175 clock pins) a buffer BUFx4f_R after it            413.0 -> 428.0 ps at SS
+   eco early: clk_delay_3_1 ( 86 clock pins) a buffer BUFx4f_SL after it           427.8 -> 435.9 ps at SS
+   eco early: clk_delay_2_1 (170 clock pins) a buffer BUFx4f_SL after it           427.9 -> 434.0 ps at SS
+   eco early: clk_gates_2   ( 80 clock pins) BUFx16f_SL to BUFx16f_L              272.5 -> 273.9 ps at FF
+   eco early: clk_gates_1   ( 79 clock pins) BUFx16f_SL to BUFx16f_R              421.2 -> 431.2 ps at SS
+   eco early: after the last splice, 428.0 to 490.4 ps at SS (0 early), 273.9 to 350.4 ps at FF (0 early)
+   repair_timing -setup: no setup violations found
+   repair_timing -hold: 69 endpoints under the 10 ps margin, 3 hold buffers
+   worst slack max 7.67    worst slack min 10.01              (placement estimates on changed nets)
+   eco: 282 nets to route again, 147 of them only for lying over changed cells
+
+   pass   markers
+   0          722
+   1           35
+   2            7
+   3            0
+
+The window, 428 ps at SS and 273 ps at FF for the earliest top register
+(``CLOCK_EARLY_SLOW`` and ``CLOCK_EARLY_FAST``), is the latest tile register
+of cluster-checks-3 (521.2 and 366.1 ps) less 93 ps. Each early branch was
+moved as a whole at its topmost clock cell below the trunk, four by a slower
+flavour of that cell, which keeps its footprint and wires, and four by a
+buffer after it. The shift costs setup: the worst setup slack went from 16.7
+to 7.7 ps by the round's timing, above the repair's 5 ps margin.
+
+Extracted again after routing (in a session of its own, with the same
+constraints), the top's registers and SRAM clock pins arrive at 430.4 to
+490.4 ps at SS and 275.2 to 350.4 ps at FF, the tile clock pins at 295.1 to
+305.4 ps as before, setup is +7.2 ps and hold +0.8 ps. The final stage took 8
+minutes.
+
+The renaming explains the earlier rounds' tile pin figures: their sessions
+read parasitics in which each of those 25 nets shared its name with a cell,
+and the reader took a node ``NAME:N`` for pin N of the cell and dropped it
+(STA-1652, over 1,000 warnings). The second round thus read the tile clock
+pins at 314.6 to 333.7 ps where sign-off, which reads the final database
+after the same renaming, found 295.1 to 310.9 ps. With the renaming this
+round read them as sign-off does, and its extracted worst hold, 0.73 ps,
+equals sign-off's figure for cluster-eco-4.
+
+It does not explain the hold gap. The round's hold repair again left the
+SRAM data input of row pair 2 (``g_pair[2].u_row_stage/bus_data_out[39]``
+into ``g_pair[2].g_column[1].u_column/g_ram[1]``) without a new cell, and
+the extracted routed result reads 0.8 ps there while the round's own timing
+read 10.0 ps or more. A session on the routed result that ran the same hold
+repair (``repair_timing -hold -hold_margin 10``) showed how: the path's
+slack went from 0.84 to 10.53 ps with no cell of the path changed, because
+the register's clock-to-output grew from 50.3 to 57.3 ps and the buffer
+after it from 19.2 to 21.7 ps. The register's output net
+(``g_pair[2].u_row_stage/_196_``, to that buffer and to a scan input in row
+pair 3) kept its pins, but the repair left it timed on a placement estimate,
+6.5 fF of wire against the 3.6 fF of its routed wires. Since its pins did
+not change, the ECO does not route it again, and on its wires the added
+delay is gone. A hold fix that rests on a net's estimated load in this way
+does not survive the route; the ECO rounds do not yet guard against it.
+
+The routed picture of this round was not kept: it was lost with the build
+folder when the machine was replaced, before it was committed. The picture
+in the README is still that of cluster-eco-4.
