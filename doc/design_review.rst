@@ -98,8 +98,12 @@ bench run, test or flow run that covers the case.
        report on the second ECO round's database (cluster-checks-3: tile pins
        295.1 to 310.9 ps, 15.9 ps apart at SS and 18.2 ps at FF, met; flat
        insertion 521.2 ps met, flat skew 108.2 ps at SS missed by 8.2 ps,
-       99.7 ps at FF); the top's sign-off ``clocks`` (cluster-signoff-3 and
-       cluster-signoff-4: pass)
+       99.7 ps at FF); the third ECO round, which makes early top branches
+       later (cluster-eco-5: top registers 430.4 to 490.4 ps at SS by its own
+       extraction, against 413.0 before); the top's sign-off ``clocks``
+       (cluster-signoff-3, cluster-signoff-4 and cluster-signoff-5: pass).
+       The clock report on the third round's database did not run to the end
+       (cluster-checks-4), so flat skew after it is not measured.
    * - R11
      - The halo budget counted the sending half from the tile's clock pin.
      - minor
@@ -108,7 +112,8 @@ bench run, test or flow run that covers the case.
        boundary comparison with flat timing (cluster-checks-1: tile to tile
        halo setup differed by up to 51.4 ps; cluster-checks-3, by path search
        with both forms on one port reference register: every boundary slack
-       within 4.6 ps)
+       within 4.6 ps; cluster-checks-4, the same on the third ECO round's
+       database)
    * - R12
      - The SRAMs' M4 supply stripes under an M1 to M4 obstruction have no path
        to the top grid.

@@ -359,3 +359,60 @@ second ECO round's own timing had read +10.0 ps of hold after its repair on
 the same wires; both buffers on this path come from the first round, so the
 path was timed on extracted parasitics there, and the 9 ps between the two
 figures is not explained.
+
+cluster-signoff-5
+-----------------
+
+The top's database after the third ECO round (cluster-eco-5, final stage of
+commit 2e986a2). A ``--only power,slack,size,placement,routing,clocks
+--record`` run first wrote this database's figures to ``runs/signoff.csv``
+(commit 70dbb48); all six checks passed:
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.007167 hold_slack_ns=0.000845 cell_area_um2=4747.76 wire_length_um=567511
+            power_mw=222.306
+
+The whole ``signoff run signoff/gsa_cluster.toml`` then ran on 11 jobs and
+ended in SIGNOFF OPEN with 29 checks passed and only the wells item open, as
+in cluster-signoff-4: 3,088 n-wells reach no tap, all inside the sixteen
+tiles, the pending row's 'tool:' reason unchanged. Setup is +7.2 ps at SS and
+hold +0.8 ps at FF. Of the step times, lvs took 1,428 s and mutants 1,468 s.
+
+The run folder and its log were lost with the build folder when the machine
+was replaced, before the run's report was read in full: its IR figures, its
+worst setup and hold paths by name, drc's time and the run's whole length
+were not read, and no excerpt of its report is kept. The verdict, the check
+counts and the figures above were read from its log while the session ran;
+the recorded figures are those of ``runs/signoff.csv``.
+
+cluster-checks-4 (unfinished)
+-----------------------------
+
+``SIGNOFF_CLUSTER_RUN=build/signoff/gsa_cluster_q5 flow/signoff_run.sh
+scripts`` (commit 2e986a2) on the third ECO round's database, with the tile's
+run folder of tile-signoff-5. Read from its log while it ran:
+
+.. code-block:: text
+
+   step       result  figures
+   flat-ss    FAIL    setup WNS -15.3 ps (scan_in[1] -> tile 0's scan input, as before), hold WNS +15.1 ps;
+                      top to tile setup +5.0 ps
+   flat-ff    PASS    setup WNS 247.7 ps, hold WNS 0.8 ps
+   boundary   PASS    every boundary slack within 4.6 ps of flat timing, 30 minutes
+
+The clock report, the SLVT share, the pin and floorplan checks, the
+tile-in-top comparison and both simulations had not ended when the session
+was cut off, and the machine and its build folder were replaced before the
+next session. These steps have no result on this database. In particular
+the flat clock skew after the third round is not measured: from the round's
+own extraction, the top's registers arrive at 430.4 to 490.4 ps at SS, and
+if the tile registers' latest arrival is still cluster-checks-3's 521.2 ps the
+flat skew would be about 90.8 ps, but that figure is an estimate from two
+runs, not the clock report's.
+
+The flat setup miss at SS on tile 0's scan input grew from 13.5 to 15.3 ps.
+The path was not read in full before the log was lost, so the change is not
+traced; the third round made the top's early clock branches later, which
+moves the mean clock arrival near which the flat SDC picks its port
+reference register.
