@@ -11,18 +11,21 @@ interface*, both under `doc/`.
 
 ![Tile after routing, as signed off in run tile-signoff-4](runs/images/tile_routed.png)
 
-![Top after routing and two ECO rounds, run cluster-eco-4, as signed off in cluster-signoff-4](runs/images/cluster_routed.png)
+![Top after routing and two ECO rounds, run cluster-eco-4, as signed off in cluster-signoff-4; the picture of the third round, cluster-eco-5, was not kept](runs/images/cluster_routed.png)
 
 **The tile is signed off; the top passes every check but one n-well item
 that the command cannot judge inside a hardened block.** The tile's whole
 sign-off run (tile-signoff-4, commit b96e210, repeated on the rebuilt tile as
 tile-signoff-5) ends in SIGNOFF PASS. The top was rebuilt on those views with
-a buffer at each tile clock pin and two ECO rounds on its routed database.
-Its fourth whole sign-off run (cluster-signoff-4, database of commit 4cbabd4)
-ends in SIGNOFF OPEN: every check passes, setup at +16.7 ps and hold at
-+0.7 ps among them, and the wells item stays open in `signoff/pending` with a
+a buffer at each tile clock pin and three ECO rounds on its routed database.
+Its fifth whole sign-off run (cluster-signoff-5, database of commit 2e986a2)
+ends in SIGNOFF OPEN: every check passes, setup at +7.2 ps and hold at
++0.8 ps among them, and the wells item stays open in `signoff/pending` with a
 reason that starts with 'tool:'. Of the project's own checks on the top, flat
-setup at SS and the flat clock skew at SS miss (see below). The RTL is frozen
+setup at SS misses, and the clock report on the third round's database has
+not run to the end (see below). The build folder of these runs was lost when
+the machine was replaced; `make signoff` is rebuilding it from an empty
+folder. The RTL is frozen
 at commit f24e20c.
 
 ## Targets and results
@@ -30,37 +33,40 @@ at commit f24e20c.
 Figures come from the runs named, which `runs/` records with the commit of
 each. Tile figures are from tile-signoff-4 (commit b96e210), which
 tile-signoff-5 repeated on the rebuilt tile (commit fa1bc6f). Top figures are
-from cluster-signoff-4 (the database of the second ECO round, commit 4cbabd4)
-and the project's scripts on the run folder of cluster-signoff-3, the same
-database (cluster-checks-3, commits 99753da and 8cc4b90). The README's figures
-were last updated after commit c7e7d2b. The mutant figures of the cluster are
+from cluster-signoff-5 (the database of the third ECO round, commit 2e986a2,
+figures recorded in commit 70dbb48) and the project's scripts on it
+(cluster-checks-4, which ended after the boundary comparison); the rows that
+cluster-checks-4 did not reach keep the figures of cluster-signoff-4 and
+cluster-checks-3 on the second round's database (commit 4cbabd4; scripts of
+commits 99753da and 8cc4b90) and say so. The README's figures were last
+updated after commit c386b7f. The mutant figures of the cluster are
 from f24e20c.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks | tile-signoff-4 |
-| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-4 |
+| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-5 |
 | core clock at SS, tile | 1.0 GHz | met, setup +2.9 ps | tile-signoff-4 |
 | hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
-| core clock at SS, top | 1.0 GHz | met, setup +16.7 ps (a scan path from tile 15 into the top's first chain) | cluster-signoff-4 |
-| hold at FF, top | 0 | met, +0.7 ps | cluster-signoff-4 |
-| flat timing, SS and FF | met | SS: setup -13.5 ps on tile 0's scan input 1 from its port (the flat port reference register, see below), hold +24.8 ps; FF: setup +247.5 ps, hold +0.7 ps | cluster-checks-3 |
+| core clock at SS, top | 1.0 GHz | met, setup +7.2 ps (the path's name was not read before the report was lost) | cluster-signoff-5 |
+| hold at FF, top | 0 | met, +0.8 ps (an SRAM data input of row pair 2, by the round's own extraction) | cluster-signoff-5, cluster-eco-5 |
+| flat timing, SS and FF | met | SS: setup -15.3 ps on tile 0's scan input 1 from its port (the flat port reference register, see below), hold +15.1 ps; FF: setup +247.7 ps, hold +0.8 ps | cluster-checks-4 |
 | sweep, sustained workload at degree 8 | 160 cycles | 156 cycles | tile-signoff-4 |
 | east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-3 |
-| top timing on tile models against flat | 30 ps | met, 51,136 boundary slacks within 4.6 ps at SS and FF, both forms counting the port budgets from one register of the top's own; seen to fail at 63.1 ps on a view with one arc 60 ps slower | cluster-checks-3, hierarchy-4 |
+| top timing on tile models against flat | 30 ps | met, every boundary slack within 4.6 ps at SS and FF (51,136 in cluster-checks-3), both forms counting the port budgets from one register of the top's own; seen to fail at 63.1 ps on a view with one arc 60 ps slower | cluster-checks-4, cluster-checks-3, hierarchy-4 |
 | tile utilization | 60% | 59.4%, 3,629.1 um2 of cells in a 6,169 um2 core | tile-signoff-4 |
 | tile cells | about 24,000 | 26,598 synthesized, 27,911 placed | tile-signoff-4 |
 | channel between tiles | 10 um | 4.59 um | cluster-place-2 |
 | tile clock insertion, skew at SS | 350 ps, 80 ps | 210.8 ps at the registers' mean (235.6 ps at the latest), skew 60.0 ps | tile-signoff-4, cluster-checks-3 |
-| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | met: 295.1 to 310.9 ps, spread 15.9 ps at SS (18.2 ps at FF) | cluster-checks-3 |
-| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | 521.2 ps, skew 108.2 ps (missed by 8.2 ps: 148 top registers of row pairs 2 and 3 early); at FF 366.1 ps and 99.7 ps | cluster-checks-3 |
-| SLVT share | 28% | tile 1.47%, top with tiles 1.45% | cluster-checks-3 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.154% (VDD), 1.250% (VSS) at the bumps | tile-signoff-4, cluster-signoff-4 |
+| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | met on the second round's database: 295.1 to 310.9 ps, spread 15.9 ps at SS (18.2 ps at FF); the third round's own extraction reads 295.1 to 305.4 ps at SS, not yet the clock report's | cluster-checks-3, cluster-eco-5 |
+| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | not measured on the third round's database (the clock report did not run to the end); on the second round's, 521.2 ps and skew 108.2 ps (missed by 8.2 ps: 148 top registers of row pairs 2 and 3 early), at FF 366.1 ps and 99.7 ps; the third round moved the top's registers to 430.4 to 490.4 ps at SS by its own extraction | cluster-checks-3, cluster-eco-5 |
+| SLVT share | 28% | tile 1.47%, top with tiles 1.45% (second round's database) | cluster-checks-3 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.154% (VDD), 1.250% (VSS) at the bumps on the second round's database; cluster-signoff-5's ir passed, its figures were not read before the report was lost | tile-signoff-4, cluster-signoff-4, cluster-signoff-5 |
 | coverage, tile | 90% lines and branches | 99.3% and 99.2% by the tile's own bench | tile-signoff-4 |
 | mutants caught, tile | 26 of 30, 14 of 20 | 93.3% of all and 100% of control mutants | tile-signoff-4 |
 | mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2, cluster-signoff-1 |
-| four-state reset simulation, final netlists | no unknown control output | passes | cluster-checks-3 |
-| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: 9 chains, 49,741 flops, the final netlists of the top and all sixteen tiles, 6,447 cycles at 100 MHz in 28 minutes | cluster-checks-3 |
+| four-state reset simulation, final netlists | no unknown control output | passes (second round's database) | cluster-checks-3 |
+| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: 9 chains, 49,741 flops, the final netlists of the second round's top and all sixteen tiles, 6,447 cycles at 100 MHz in 28 minutes | cluster-checks-3 |
 
 ## What is closed and what is open
 
@@ -72,46 +78,62 @@ for both modes at both levels; the tile from RTL to GDS with hand-off views
 SPEF and SDC), signed off whole in tile-signoff-4; the rerouting ECO, which
 ends with no marker; the view check against the tile's netlist; the top from
 RTL to GDS on the tile's views, with a clock edit and a rerouting ECO on the
-routed database and a second ECO round on that round's extracted parasitics
-(cluster-eco-4); four whole sign-off runs of the top, the last of which leaves
-only the wells item open; the project's scripts on both routed levels,
+routed database, a second ECO round on that round's extracted parasitics
+(cluster-eco-4) and a third that makes the early top registers' clock
+branches later and renames cells that share a net's name before extraction
+(cluster-eco-5); five whole sign-off runs of the top, the last two of which
+leave only the wells item open; the project's scripts on both routed levels,
 including the boundary comparison with both forms held to one port reference
 register; `make signoff`, which rebuilds both levels and runs the command and
 the project's checks, though it has not yet run from end to end; it rebuilt
 the tile (tile-rebuild-1) and the top to GDS (cluster-grt-4, cluster-route-3,
-cluster-eco-3, cluster-eco-4), signed the top off again and ran the scripts
-on it (cluster-checks-3).
+cluster-eco-3, cluster-eco-4, cluster-eco-5), signed the top off again and
+ran the scripts on it (cluster-checks-3, and cluster-checks-4 as far as the
+boundary comparison).
 
 Open:
 
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
-  that starts with 'tool:'; it was tried again in cluster-signoff-2,
-  cluster-signoff-3 and cluster-signoff-4 (signoff 1.6d) and is unchanged. The
-  own check `scripts/layout/tile_in_top.py` stands in and finds the tile cell
-  in the top's GDS equal to the tile's signed-off GDS (cluster-checks-3).
-- Flat setup at SS misses by 13.5 ps on tile 0's scan inputs from the top's
-  ports (cluster-checks-3). Flat, the SDC counts the port budgets from a tile
-  register, nearest the mean of all 49,165 registers; on the views, which
-  sign-off times, the mean covers the top's registers, and the path passes by
-  16.7 ps or more. It is the scan input's token budget in function mode (1% of
-  the period), across 420 um of the top and four hold delay cells in the tile.
-- The flat clock skew at SS is 108.2 ps against 100 (cluster-checks-3): 148 of
-  the top's registers in row pairs 2 and 3, nearest the clock root, arrive up
-  to 8.2 ps before the latest tile register less 100 ps. The clock ECO only
-  makes late registers' clock cells faster and does not slow early ones. At
-  FF the skew is 99.7 ps.
-- Hold at FF passes by only 0.7 ps at sign-off (an SRAM data input of row
-  pair 2, whose SRAM is clocked from an ungated column tree and its register
-  from a gated one), while the second ECO round's own timing read 10.0 ps
-  after its hold repair. The ECO and sign-off disagree by about 9 ps there,
-  which has not been explained.
+  that starts with 'tool:'; it was tried again in cluster-signoff-2 to
+  cluster-signoff-5 (signoff 1.6d) and is unchanged. The own check
+  `scripts/layout/tile_in_top.py` stands in and finds the tile cell in the
+  top's GDS equal to the tile's signed-off GDS (cluster-checks-3; not run on
+  the third round's database).
+- Flat setup at SS misses by 15.3 ps on tile 0's scan input 1 from the top's
+  port (cluster-checks-4; 13.5 ps in cluster-checks-3). Flat, the SDC counts
+  the port budgets from a tile register, nearest the mean of all 49,165
+  registers; on the views, which sign-off times, the mean covers the top's
+  registers, and the path passes (the top's worst setup slack is +7.2 ps).
+  It is the scan input's token budget in function mode (1% of the period),
+  across 420 um of the top and four hold delay cells in the tile.
+- The flat clock skew after the third ECO round is not measured: the clock
+  report of cluster-checks-4 did not run to the end. On the second round's
+  database it was 108.2 ps at SS against 100 (cluster-checks-3), with 148 of
+  the top's registers in row pairs 2 and 3 early; the third round made those
+  branches later (cluster-eco-5: top registers from 413.0 to 430.4 ps at SS
+  at the earliest, by its own extraction). With the tile registers' latest
+  arrival of cluster-checks-3, 521.2 ps, that would leave about 90.8 ps, an
+  estimate from two runs and not the report's figure.
+- Hold at FF passes by only 0.8 ps at sign-off, on an SRAM data input of row
+  pair 2, while each ECO round's own timing read 10 ps or more there after its
+  hold repair. The cause was found in cluster-eco-5: the repair left the
+  register's output net, whose pins it did not change, timed on a placement
+  estimate (6.5 fF of wire against 3.6 fF routed), so the added delay that it
+  counted on is not there once the net keeps its routed wires. The ECO rounds
+  do not yet guard against a hold fix that rests on an estimated net.
 - The routed trunk: before the ECO the rebuilt top's tile pins spread over
   53.9 ps, the west half of the trunk being early, which the ECO's delay
   stages brought to 15.9 ps. cluster-grt-4 found the longer trunk nets partly
   on M4 against the clock layer range; the cause was not found.
 - `make signoff` from a clean checkout has not run from end to end in one
-  session. Its stages were run across sessions from a kept build folder.
+  session: from the stage times on record it takes about 14 hours. Its stages
+  were run across sessions from a kept build folder. That folder was lost
+  when the machine was replaced, and `make signoff` was started again from an
+  empty folder at commit 70dbb48; it had rebuilt the tile's synthesis to the
+  same 26,598 cells as tile-signoff-4 when these figures were written. Until
+  it reaches the top's final stage, the top's records stand on runs whose
+  databases are no longer kept.
 
 RTL freeze was declared at commit f24e20c, after the tile's sign-off runs
 called for no RTL change. Later RTL changes need a reason from a report, a
@@ -145,13 +167,13 @@ in the level's `config.mk` or the tile views that it reads have changed, so a
 kept build folder goes on from the last finished stage. The tile runs on four
 threads and the top on eight, its detailed route and rerouting ECO on twelve;
 a stage repeats exactly only at the same count. It has not yet run from end to end.
-From the stage times on record it takes about thirteen hours: the tile to its
+From the stage times on record it takes about fourteen hours: the tile to its
 views 3 hours 35 minutes on four threads (detailed route 2 hours 31 minutes,
 ECO 33, in tile-rebuild-1), the top from synthesis through its tree 20 minutes
 on eight (cluster-cts-5), global route 70 minutes (cluster-grt-4), detailed
 route 2 hours 4 minutes on twelve (cluster-route-3), the ECO 79 minutes
-(cluster-eco-3), its second round 61 minutes on twelve and the final stage 13
-(cluster-eco-4), the tile's sign-off run 42 minutes (tile-signoff-5), the
+(cluster-eco-3), its second round 61 minutes on twelve (cluster-eco-4), its third 52
+minutes on twelve and the final stage 8 (cluster-eco-5), the tile's sign-off run 42 minutes (tile-signoff-5), the
 top's 63 minutes with 12 jobs (cluster-signoff-2, drc on 396 windows), and
 the scripts 102 minutes, 28 of them the top's scan simulation
 (cluster-checks-3). `build/signoff/history.tsv` keeps each step's time across
