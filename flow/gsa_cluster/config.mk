@@ -132,6 +132,10 @@ export CLOCK_ECO_ROUNDS = 10
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TILE_CLOCK_TOLERANCE = 8
 export CLOCK_SINK_SLEW = 60
+# Hold repair again on the extracted wires of the nets that it left unchanged, at most this
+# many times, since a repair on estimates of those nets read 10 ps where the routed result
+# held 0.8 ps (cluster-eco-5).
+export ECO_HOLD_ROUNDS = 3
 
 #: early eco
 # third ECO round (eco_early.tcl): clock branches whose top registers arrive before the

@@ -96,6 +96,44 @@ puts "eco: [llength $short] halo inputs with a delay cell"
 
 # hold at the other endpoints
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_iterations 1000
+
+# A net that the hold repair tries and puts back keeps a placement estimate in place of its
+# extracted wires, and a hold fix that counts on that load is gone once the net keeps its
+# routed wires. With ECO_HOLD_ROUNDS set, every net whose pins the repair left as they
+# were takes its extracted parasitics back, and hold is repaired again on them.
+if {[info exists ::env(ECO_HOLD_ROUNDS)]} {
+  set subset [file join [file dirname [file normalize [info script]]] spef_subset.py]
+  set kept_names $::env(RESULTS_DIR)/5_4_eco_kept.txt
+  set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
+  for {set round 0} {1} {incr round} {
+    set names {}
+    dict for {name pins} [net_pins $block] {
+      if {[dict exists $routed $name] && [dict get $routed $name] eq $pins
+          && [[$block findNet $name] getWire] ne "NULL"} {
+        lappend names $name
+      }
+    }
+    set file [open $kept_names w]
+    puts $file [join $names \n]
+    close $file
+    set counts [exec python3 $subset $::env(RESULTS_DIR)/5_4_eco_routed.spef $kept_names $kept_spef]
+    if {![regexp {^kept (\d+) dropped (\d+) missing (\d+)$} $counts -> kept dropped missing]} {
+      error "eco hold: unparsed subset count: $counts"
+    }
+    # a net routed before the repair must be in the extraction
+    if {$missing > [llength $names] / 200} {
+      error "eco hold: $missing of [llength $names] unchanged nets have no extracted parasitics"
+    }
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $kept_spef
+    }
+    set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "eco hold: round %d, %d unchanged nets on extracted wires, worst hold %.2f ps" \
+      $round $kept $worst]
+    if {$worst >= $hold_margin - 0.5 || $round >= $::env(ECO_HOLD_ROUNDS)} break
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_iterations 1000
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
