@@ -396,6 +396,11 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - both levels: design, bench, coverage, mutants
      - PARTIAL, all passed; mutants 29 of 30 and 19 of 20 (cluster), 28 of
        30 and 20 of 20 (tile)
+   * - `function-3 <function.rst>`_
+     - 70dbb48
+     - tile: mutants, on a new machine
+     - PARTIAL, mutants passed; 90.0% of all and 95.0% of control mutants by the design's own
+       bench; survivor 5 is the accumulate stage's gate, not the generator's
    * - `hierarchy-1 <hierarchy_timing.rst>`_
      - 11f7715
      - project scripts: flat, boundary, clocks, SLVT, on stand-in inputs

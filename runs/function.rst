@@ -77,3 +77,32 @@ argument below, not by a proof that finished.
 At a release, extra benches do not count, so the tile level is then judged by
 the cluster bench alone, which leaves the bias file and generator mutants as
 survivors (the bars still hold at 90% and 95%).
+
+function-3
+==========
+
+``signoff run signoff/gsa_tile.toml --only mutants -j 3`` on commit 70dbb48,
+on a new machine, passed in 263 s with the same two survivors as
+tile-signoff-5:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 263 s
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 5 (all): rtl/lib/gsa_clock_gate.sv:8: g_lane[0].u_generator.u_gate.test_enable
+               stuck at 1 at pin SE of u_sum_gate.u_icg
+         note: survivor 8 (all): rtl/tile/gsa_tile_halo.sv:16: reset stuck at 0 as the condition of
+               'halo <= '0;', in the logic of u_east.halo
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+Survivor 5 is not the generator's gate, as tile-signoff-5's record read it.
+The command names the mutated signal by one of the names of the tile's
+``test_enable`` net, which reaches every clock gate, and the mutant itself
+sits at the SE pin of ``u_sum_gate.u_icg``: in the mutated netlist
+(``mutants/mutated.v``) only that gate's SE is driven by ``test_enable`` ORed
+with the mutant's select, while the generators' gates keep ``test_enable``
+alone. ``u_sum_gate`` clocks the accumulate stage, so this is the survivor
+that function-2 argues unobservable. A generator gate held open would step
+its xorshift state in every cycle without a lane write and change the
+thresholds that follow, but no mutant of this draw puts one there, so that
+was not run.

@@ -267,4 +267,7 @@ check's two survivors are the test enable of lane 0's clock gate in the
 generator (``g_lane[0].u_generator.u_gate``) stuck at 1 and the east halo
 register's reset stuck at 0. ``runs/function.rst`` argues the halo reset
 unobservable, and a clock gate's test enable stuck at 1 of the same kind; that
-argument was not repeated for the generator's gate.
+argument was not repeated for the generator's gate. (function-3 later found that
+the first survivor's mutant sits at the accumulate stage's gate,
+``u_sum_gate``, and that the name is only one of those of the shared
+``test_enable`` net.)
