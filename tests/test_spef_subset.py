@@ -71,6 +71,13 @@ class SpefSubsetTest(unittest.TestCase):
         self.assertNotIn("*I *3:Y O", output)
         self.assertEqual(output.count("*END"), 1)
 
+    def test_matches_names_with_other_escapes(self):
+        result, output = self.run_subset(HEADER + KEPT_NET + CHANGED_NET,
+                                          ["g_pair\\[2\\].u_row_stage/_197_"])
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual(result.stdout.strip(), "kept 1 dropped 1 missing 0")
+        self.assertIn("*D_NET *2 1.2", output)
+
     def test_fails_without_nets(self):
         result, _ = self.run_subset(HEADER, ["u_register"])
         self.assertNotEqual(result.returncode, 0)

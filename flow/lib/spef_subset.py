@@ -9,8 +9,9 @@ def main():
     if len(sys.argv) != 4:
         sys.exit("usage: spef_subset.py SPEF NAMES OUTPUT")
     spef, names_file, output = sys.argv[1:]
+    # the database may keep a name's escapes where the extraction has others
     with open(names_file) as names:
-        wanted = {line.strip() for line in names if line.strip()}
+        wanted = {plain(line.strip()) for line in names if line.strip()}
 
     name_map = {}
     found = set()
