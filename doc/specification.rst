@@ -517,7 +517,11 @@ Test
 
 Every flop outside the synchronizers is a scan flop. The tile has eight chains.
 At the top, chain ``k`` of tile ``t`` feeds chain ``k`` of tile ``t + 1``, and
-the top's own flops form chains of about the same length. In ``shift``,
+the top's own flops form chains of about the same length. Chain ``k`` runs
+from ``scan_in[k]`` through an eighth of the top's flops west of the middle of
+the row into the first tile, and from the last tile through an eighth of those
+east of the middle to ``scan_out[k]``, so that no scan port path crosses the
+row. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In ``func``
 both are 0. Clock gates take ``scan_en`` or ``test_mode`` as their test
 enable.

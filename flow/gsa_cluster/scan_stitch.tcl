@@ -71,18 +71,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chains 0 to 7 on clk, from the last tile's scan outputs, in equal strips west to east
-set total [llength $core]
+# Chains 0 to 7 on clk. Each takes every eighth of the top's flops west of the middle on
+# its way from its input port to the first tile, and every eighth east of the middle on its
+# way from the last tile to its output port. No port path then crosses half the row, because
+# in function mode the scan ports keep only a token budget (cluster-checks-4: -15.3 ps flat
+# at SS from scan_in[1] across 420 um into the first tile).
 set core [lsort -integer -index 0 $core]
+set middle [expr {[llength $core] / 2}]
+set first_tile [$block findInst {u_tile\[0\]}]
 set lengths {}
 for {set k 0} {$k < 8} {incr k} {
-  set strip [lrange $core [expr {$k * $total / 8}] [expr {($k + 1) * $total / 8 - 1}]]
+  set west {}
+  set east {}
+  for {set i $k} {$i < [llength $core]} {incr i 8} {
+    if {$i < $middle} {
+      lappend west [lindex $core $i]
+    } else {
+      lappend east [lindex $core $i]
+    }
+  }
+
+  # into the first tile
+  set tail [$first_tile findITerm "scan_in\[$k\]"]
+  set old [$tail getNet]
+  $tail disconnect
+  if {$old ne "NULL"} {
+    remove_unread $old
+  }
+  set port [$block findBTerm "scan_in\[$k\]"]
+  set net [link [port_source "scan_in\[$k\]" $k] [snake $west [pin_x $port] [pin_x $tail]]]
+  $tail connect $net
+
+  # out of the last tile
   set head [$tile findITerm "scan_out\[$k\]"]
-  set net [$head getNet]
   set port [$block findBTerm "scan_out\[$k\]"]
-  set net [link $net [snake $strip [pin_x $head] [pin_x $port]]]
+  set net [link [$head getNet] [snake $east [pin_x $head] [pin_x $port]]]
   drive_port "scan_out\[$k\]" $k $net
-  lappend lengths [llength $strip]
+  lappend lengths [expr {[llength $west] + [llength $east]}]
 }
 
 # chain 8 on host_clk, between its own ports
