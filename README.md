@@ -106,7 +106,12 @@ Open:
   registers; on the views, which sign-off times, the mean covers the top's
   registers, and the path passes (the top's worst setup slack is +7.2 ps).
   It is the scan input's token budget in function mode (1% of the period),
-  across 420 um of the top and four hold delay cells in the tile.
+  across 420 um of the top and four hold delay cells in the tile. The top's
+  scan stitching has since been changed so that each chain passes through
+  the top's own flops west of the middle on its way from its port to the
+  first tile, and east of it on the way back from the last tile, so no port
+  path crosses the row. The change takes effect in the top's rebuild and has
+  not yet been timed.
 - The flat clock skew after the third ECO round is not measured: the clock
   report of cluster-checks-4 did not run to the end. On the second round's
   database it was 108.2 ps at SS against 100 (cluster-checks-3), with 148 of
@@ -120,8 +125,11 @@ Open:
   hold repair. The cause was found in cluster-eco-5: the repair left the
   register's output net, whose pins it did not change, timed on a placement
   estimate (6.5 fF of wire against 3.6 fF routed), so the added delay that it
-  counted on is not there once the net keeps its routed wires. The ECO rounds
-  do not yet guard against a hold fix that rests on an estimated net.
+  counted on is not there once the net keeps its routed wires. The rerouting
+  ECO now gives every net that the repair left with its pins its extracted
+  parasitics back and repairs hold again on them (`ECO_HOLD_ROUNDS`, three
+  rounds at the top). Its SPEF subset has unit tests, but the rounds have not
+  yet run on a routed top.
 - The routed trunk: before the ECO the rebuilt top's tile pins spread over
   53.9 ps, the west half of the trunk being early, which the ECO's delay
   stages brought to 15.9 ps. cluster-grt-4 found the longer trunk nets partly
