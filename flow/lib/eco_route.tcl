@@ -99,12 +99,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_i
 
 # A net that the hold repair tries and puts back keeps a placement estimate in place of its
 # extracted wires, and a hold fix that counts on that load is gone once the net keeps its
-# routed wires. With ECO_HOLD_ROUNDS set, every net whose pins the repair left as they
-# were takes its extracted parasitics back, and hold is repaired again on them.
+# routed wires. With ECO_HOLD_ROUNDS set, every net whose pins the repair left as they were
+# takes its extracted parasitics back and the others keep their estimates, in one SPEF for
+# each corner, since reading a SPEF drops the parasitics of every net that it lacks. Hold is
+# then repaired again.
 if {[info exists ::env(ECO_HOLD_ROUNDS)]} {
-  set subset [file join [file dirname [file normalize [info script]]] spef_subset.py]
+  set merge [file join [file dirname [file normalize [info script]]] spef_merge.py]
   set kept_names $::env(RESULTS_DIR)/5_4_eco_kept.txt
-  set kept_spef $::env(RESULTS_DIR)/5_4_eco_kept.spef
   for {set round 0} {1} {incr round} {
     set names {}
     dict for {name pins} [net_pins $block] {
@@ -116,20 +117,22 @@ if {[info exists ::env(ECO_HOLD_ROUNDS)]} {
     set file [open $kept_names w]
     puts $file [join $names \n]
     close $file
-    set counts [exec python3 $subset $::env(RESULTS_DIR)/5_4_eco_routed.spef $kept_names $kept_spef]
-    if {![regexp {^kept (\d+) dropped (\d+) missing (\d+)$} $counts -> kept dropped missing]} {
-      error "eco hold: unparsed subset count: $counts"
-    }
-    # a net routed before the repair must be in the extraction
-    if {$missing > [llength $names] / 200} {
-      error "eco hold: $missing of [llength $names] unchanged nets have no extracted parasitics"
-    }
+    estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_4_eco_estimate.spef
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $kept_spef
+      set counts [exec python3 $merge $::env(RESULTS_DIR)/5_4_eco_routed.spef $kept_names \
+        $::env(RESULTS_DIR)/5_4_eco_estimate_$corner.spef $::env(RESULTS_DIR)/5_4_eco_merged_$corner.spef]
+      if {![regexp {^extracted (\d+) estimated (\d+) missing (\d+)$} $counts -> extracted estimated missing]} {
+        error "eco hold: unparsed merge count: $counts"
+      }
+      # a net routed before the repair must be in the extraction
+      if {$missing > [llength $names] / 200} {
+        error "eco hold: $missing of [llength $names] unchanged nets have no extracted parasitics"
+      }
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_merged_$corner.spef
     }
     set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
-    puts [format "eco hold: round %d, %d unchanged nets on extracted wires, worst hold %.2f ps" \
-      $round $kept $worst]
+    puts [format "eco hold: round %d, %d nets extracted, %d estimated, worst hold %.2f ps" \
+      $round $extracted $estimated $worst]
     if {$worst >= $hold_margin - 0.5 || $round >= $::env(ECO_HOLD_ROUNDS)} break
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_iterations 1000
   }
