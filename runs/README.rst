@@ -376,6 +376,15 @@ something is linked from the first column.
      - 
      - pass
      - 4,747.8 um2 of top cells
+   * - `tile-rebuild-2 <tile_signoff.rst>`_
+     - 70dbb48
+     - tile rebuilt from an empty build folder on a new machine, to views
+     - +5.28 (ECO's own timing)
+     - 0
+     - +2.99 (ECO's own timing)
+     - 0
+     - 0 markers
+     - every stage figure as in tile-rebuild-1; 79 minutes
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -271,3 +271,67 @@ argument was not repeated for the generator's gate. (function-3 later found that
 the first survivor's mutant sits at the accumulate stage's gate,
 ``u_sum_gate``, and that the name is only one of those of the shared
 ``test_enable`` net.)
+
+tile-rebuild-2
+--------------
+
+The build folder was lost again with its machine, and ``make signoff`` rebuilt
+the tile from an empty folder (commit 70dbb48, four threads, with the top's
+flow starting only after the views). Every figure of tile-rebuild-1 came out
+the same, so the tile's flow still rebuilds the signed-off tile:
+
+.. code-block:: text
+
+   hold repair after the tree     236 hold buffers, worst -3.71 ps at FF before routing
+   global route                   M2 47.69%, M3 57.56%
+   detailed route, markers        9,486, 1,654, 1,174, 64, 8, 8, 0 (158,811 um of wire)
+   ECO before / after repair      setup -11.34 / +5.28 ps, hold -10.05 / +2.99 ps
+   ECO                            136 halo inputs with a delay cell, 985 nets routed again
+   ECO detailed route, markers    4,042, 154, 65, 4, 4, 0
+
+On this machine the same steps took 79 minutes from synthesis to the three
+views: synthesis 1, floorplan 1, placement 2, tree and hold repair 2, global
+route 3, detailed route 51, ECO 13, final stage 1 and views 3. The detailed
+route took 2 hours 31 minutes in tile-rebuild-1 on four threads too, so the
+stage times on record depend on the machine.
+
+eco-hold-1 and eco-hold-2
+-------------------------
+
+The rerouting ECO's hold rounds (``ECO_HOLD_ROUNDS``, set only at the top)
+were first run on the rebuilt tile's routed database, in a flow variant of
+their own with ``ECO_HOLD_ROUNDS=3``, beside the tile's own ECO. The tile
+serves as a test of the mechanism before the top's rebuild reaches its ECO.
+
+In eco-hold-1 the round read a SPEF that held only the 27,774 nets whose pins
+the repair had left as they were:
+
+.. code-block:: text
+
+   eco hold: round 0, 27774 unchanged nets on extracted wires, worst hold -17.64 ps
+   eco hold: round 3, 27769 unchanged nets on extracted wires, worst hold -17.64 ps
+
+Reading a SPEF drops the parasitics of every net that the file lacks, as a
+probe on one net showed (0.12 fF of wire after the whole extraction, none
+after the subset, 0.14 fF once estimated again). The 416 changed nets were
+then timed as bare pins, and no repair could meet that. The run was stopped.
+
+In eco-hold-2 each round writes the placement estimates of all nets
+(``estimate_parasitics -spef_file``), and ``flow/lib/spef_merge.py`` puts the
+extraction of the unchanged nets into that file, in its units, one file for
+each corner:
+
+.. code-block:: text
+
+   worst slack max 5.28    worst slack min 2.99       (repair's own timing)
+   eco hold: round 0, 27774 nets extracted, 416 estimated, worst hold 4.96 ps
+   worst slack max 4.38    worst slack min 4.96       (after the round)
+
+Hold read 4.96 ps, within 0.5 ps of the tile's 5 ps margin, so no further
+repair ran, and the routed result was byte-identical to that of the tile's
+own ECO (same markers, 4,042 to 0). On that database sign-off reads 2.9 ps of
+hold, on a halo input (``halo_east_in[27]`` into ``u_east.halo[27]``), and
+setup 2.9 ps. The round's figures are therefore not sign-off's, and the 2 ps
+of hold between them was not traced in this run. At the top, where the
+repair left a register's output net on a 6.5 fF estimate against 3.6 fF
+routed (cluster-eco-5), the round is meant to find such a net before routing.
