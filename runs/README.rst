@@ -385,6 +385,24 @@ something is linked from the first column.
      - 0
      - 0 markers
      - every stage figure as in tile-rebuild-1; 79 minutes
+   * - `tile-signoff-6 <tile_signoff.rst>`_
+     - 70dbb48
+     - tile, whole sign-off run on the tile of tile-rebuild-2
+     - +2.9
+     - 0
+     - +2.9 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed; 16 minutes with 4 jobs
+   * - `cluster-grt-5 <cluster_clock.rst>`_
+     - 70dbb48, stitching of 50ca8f1
+     - top rebuilt from synthesis, scan chains through the top's flops at both ends, global route
+     - +0.2 (repair's own timing)
+     - 0
+     - -7.6 (FF)
+     - 0
+     - 
+     - 355 hold buffers (1,049 in cluster-grt-4)
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -339,3 +339,54 @@ of the west half 63.8 ps (falling edge, SS). Why the router left the clock range
 delay stages to the early tiles on the routed database, and the routed spread
 is what counts.
 
+
+cluster-grt-5
+-------------
+
+``make signoff`` rebuilt the top from synthesis on the views of tile-rebuild-2
+(commit 70dbb48 for the build group, with the scan stitching of commit 50ca8f1
+read at placement). Synthesis, floorplan, bumps and placement took 5 minutes,
+the tree 2 and the global route 31 on eight threads.
+
+The new stitching sends each chain from its input port through every eighth
+of the top's flops west of the middle into tile 0, and from tile 15 through
+every eighth east of the middle to its output port:
+
+.. code-block:: text
+
+   scan chains of 615, 615, 615, 615, 615, 615, 615, 614, 630 flops
+   placement, ideal clocks:  u_tile[0]/scan_in[1] slack 373.3 ps (from a top flop)
+                             scan_in ports into top flops, 826.9 ps or more; scan_out ports 682.4 ps or more
+   tree:                     tile clock pins 276.4 to 280.1 ps at SS, 3.8 ps apart (195.4 to 198.7 at FF)
+
+The global route again ended without overflow:
+
+.. code-block:: text
+
+   M2 12.72%, M3 7.98%, M4 13.30%, M5 4.29%, M6 9.41%, M7 0.37%, total overflow 0
+   repair_design: 119 buffers on 80 nets with slew violations
+   setup repair: from -123.8 ps (u_tile[14]/cfg_data[8]) to +0.2 ps
+   hold repair: 949 endpoints, 355 hold buffers, worst -7.6 ps at an SRAM data input
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - cluster-grt-4 (ports into tile 0)
+     - cluster-grt-5 (ports through top flops)
+   * - worst setup after repair
+     - -282.0 ps, ``u_tile[0]/scan_in[1]``
+     - +0.2 ps
+   * - hold endpoints, buffers
+     - 1,185, 1,049
+     - 949, 355
+   * - worst hold after repair (FF)
+     - -92.4 ps
+     - -7.6 ps
+   * - time
+     - 70 minutes
+     - 31 minutes
+
+The scan inputs of tile 0 had needed 280 ps that the port budget could not
+give, and the hold repair had padded paths that setup then limited. The
+detailed route followed.

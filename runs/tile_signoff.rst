@@ -335,3 +335,22 @@ setup 2.9 ps. The round's figures are therefore not sign-off's, and the 2 ps
 of hold between them was not traced in this run. At the top, where the
 repair left a register's output net on a 6.5 fF estimate against 3.6 fF
 routed (cluster-eco-5), the round is meant to find such a net before routing.
+
+tile-signoff-6
+--------------
+
+The whole command on the tile of tile-rebuild-2, 16 minutes with 4 jobs beside
+the top's flow, into a folder of its own:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 342 s
+   PASS  clocks       10 of 10 items passed, 494 s
+   PASS  drc          3 of 3 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 966 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.5911e+05 power_mw=3.4572
+            setup_slack_ns=0.002899 hold_slack_ns=0.002913 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every figure equals tile-signoff-4 and tile-signoff-5.
