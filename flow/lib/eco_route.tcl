@@ -104,6 +104,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_i
 # each corner, since reading a SPEF drops the parasitics of every net that it lacks. Hold is
 # then repaired again.
 if {[info exists ::env(ECO_HOLD_ROUNDS)]} {
+  # A net named as a cell loses its nodes when a SPEF is read (STA-1652), and the clock
+  # edit and the repair name their buffers and nets alike, so such cells are renamed first.
+  # Their nets then count as changed and keep their estimates.
+  source $::env(BLOCK_FLOW)/cell_names.tcl
+  rename_cells_as_nets "eco hold"
   set merge [file join [file dirname [file normalize [info script]]] spef_merge.py]
   set kept_names $::env(RESULTS_DIR)/5_4_eco_kept.txt
   for {set round 0} {1} {incr round} {
