@@ -297,3 +297,18 @@ does not survive the route; the ECO rounds do not yet guard against it.
 The routed picture of this round was not kept: it was lost with the build
 folder when the machine was replaced, before it was committed. The picture
 in the README is still that of cluster-eco-4.
+
+cluster-route-4
+---------------
+
+The detailed route of cluster-grt-5 (``make signoff``'s build steps, 12
+threads) took 48 minutes and ended with no marker:
+
+.. code-block:: text
+
+   pass     0        1       2      3    4   5   6
+   markers  13,050   1,847   1,217  45   3   3   0
+
+Wire length is 580.8 mm, 14.8 mm more than cluster-route-3's. The scan chains
+now cross each half of the row twice, once into tile 0 and once back from tile
+15 (cluster-grt-5).
