@@ -403,6 +403,24 @@ something is linked from the first column.
      - 0
      - 
      - 355 hold buffers (1,049 in cluster-grt-4)
+   * - `cluster-route-4 <cluster_route.rst>`_
+     - 70dbb48, stitching of 50ca8f1
+     - top, detailed route of cluster-grt-5
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 580.8 mm of wire, 48 minutes
+   * - `cluster-eco-6 <cluster_route.rst>`_
+     - 30889d6, 254024d
+     - top, first ECO round with hold rounds, twice, and once without them
+     - -24.85 (merged view), +5.96 (repair's own, without the rounds)
+     - 
+     - +2.36 (merged view; the repair's own read +10.01)
+     - 
+     - stopped: DRT-1231 in pass 2 (all three runs)
+     - not finished
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -312,3 +312,69 @@ threads) took 48 minutes and ended with no marker:
 Wire length is 580.8 mm, 14.8 mm more than cluster-route-3's. The scan chains
 now cross each half of the row twice, once into tile 0 and once back from tile
 15 (cluster-grt-5).
+
+cluster-eco-6
+-------------
+
+The first ECO round on the rebuilt top (cluster-route-4), with the hold rounds
+of ``ECO_HOLD_ROUNDS=3``, was run twice and did not finish.
+
+Both runs read the same extraction and made the same clock edit:
+
+.. code-block:: text
+
+   worst slack max 27.55   worst slack min -22.34     (extracted, before the edits)
+   eco tree: tile clock pins 263.6 to 313.9 ps at SS, 167.4 to 207.3 ps at FF before
+   eco tree: 15 clock leaves split
+   eco tree: tile clock pins 299.7 to 313.9 ps at SS, 182.3 to 207.3 ps at FF after
+   repair_timing -setup: no setup violations found
+   repair_timing -hold: 1,188 endpoints from -53.45 ps, 2 hold buffers, +2.24 ps by its own timing
+
+The first run (commit 30889d6) then read -30.11 ps of hold with every
+unchanged net on its extracted wires, and 2.04 ps after one more repair. Its
+merged SPEF lost the nodes of the tile clock pins' new delay stages, whose
+cells share their nets' names (STA-1652). The run was stopped on the
+assumption that this caused the -30 ps, and the second run (commit 254024d)
+renamed such cells first (25 cells). The warnings were gone, but round 0 read
+the same -30.11 ps, so the assumption was wrong:
+
+.. code-block:: text
+
+   eco hold: 25 cells renamed
+   eco hold: round 0, 38435 nets extracted, 1351 estimated, worst hold -30.11 ps
+   repair_timing -hold: 309 endpoints, from -30.11 to +10.01 ps by its own timing, 15 hold buffers
+   eco hold: round 1, 38161 nets extracted, 1920 estimated, worst hold 2.36 ps
+   repair_timing -hold: 15 endpoints, from +2.36 to +10.01 ps by its own timing, no buffer
+   eco hold: round 2, 38161 nets extracted, 1920 estimated, worst hold 2.36 ps
+   eco hold: round 3, 38161 nets extracted, 1920 estimated, worst hold 2.36 ps
+   worst slack max -24.85   worst slack min 2.36
+
+The repair's own timing is thus not that of the wires it leaves. Its first
+pass read +2.24 ps where the same database with each unchanged net on its
+extracted wires reads -30.11 ps, and later passes report +10.01 ps without
+changing a cell. This is the mechanism of cluster-eco-5's one SRAM data input
+on a large scale. The rounds do show the true figure, but the repair cannot
+reach its margin on it, and the merged view reads -24.85 ps of setup that the
+repair's own timing did not show. Whether that setup figure holds on routed
+wires was not measured.
+
+The second run's detailed routing (4,405 nets routed again) went from 11,396
+markers to 609 and then stopped in its third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_pair\[6\].u_row_stage/bus_data_out\[1\]$_DFF_P_/SI does not have access point
+
+A copy of the session stopped after legalization showed that the ECO changed
+neither that flop, nor the net on its scan input (``net11059``, from
+``hold11060``), nor any cell within 1 um of it. The cause was not found.
+
+The same round without the hold rounds (a copy of ``eco_route.tcl`` without
+them, in a flow variant of its own, on the same inputs) gave the repair's
+own figures, setup +5.96 ps and hold +2.24 ps, routed 3,309 nets again, went
+from 9,929 markers to 614, and stopped in its third pass with the same
+DRT-1231 on the same pin. The failure therefore does not come from the hold
+rounds. The top's flow now stops in its first ECO round, and ``make signoff``
+does not reach the top's GDS until this is solved. The layout picture of
+this build was not written, because no stage after the global route
+finished.
