@@ -13,10 +13,11 @@ interface*, both under `doc/`.
 
 ![Top after routing and two ECO rounds, run cluster-eco-4, as signed off in cluster-signoff-4; the picture of the third round, cluster-eco-5, was not kept](runs/images/cluster_routed.png)
 
-**The tile is signed off; the top passes every check but one n-well item
-that the command cannot judge inside a hardened block.** The tile's whole
-sign-off run (tile-signoff-4, commit b96e210, repeated on the rebuilt tile as
-tile-signoff-5) ends in SIGNOFF PASS. The top was rebuilt on those views with
+**The tile is signed off; the top last passed every check but one n-well
+item that the command cannot judge inside a hardened block, on a database
+that the committed flow no longer builds.** The tile's whole sign-off run
+(tile-signoff-4, commit b96e210, repeated on rebuilt tiles as tile-signoff-5
+and tile-signoff-6) ends in SIGNOFF PASS. The top was rebuilt on those views with
 a buffer at each tile clock pin and three ECO rounds on its routed database.
 Its fifth whole sign-off run (cluster-signoff-5, database of commit 2e986a2)
 ends in SIGNOFF OPEN: every check passes, setup at +7.2 ps and hold at
@@ -24,27 +25,32 @@ ends in SIGNOFF OPEN: every check passes, setup at +7.2 ps and hold at
 reason that starts with 'tool:'. Of the project's own checks on the top, flat
 setup at SS misses, and the clock report on the third round's database has
 not run to the end (see below). The build folder of these runs was lost when
-the machine was replaced; `make signoff` is rebuilding it from an empty
-folder. The RTL is frozen
-at commit f24e20c.
+the machine was replaced. From an empty folder, `make signoff` rebuilt the
+tile with every figure as before and the top through detailed routing, with
+its scan chains now stitched through the top's own flops at both ends and
+hold rounds in its ECO (cluster-grt-5, cluster-route-4). The top's first ECO
+round then stops in the router (DRT-1231, cluster-eco-6), so the committed
+flow does not yet take the top to GDS, and the top's figures below come from
+cluster-signoff-5. The RTL is frozen at commit f24e20c.
 
 ## Targets and results
 
 Figures come from the runs named, which `runs/` records with the commit of
 each. Tile figures are from tile-signoff-4 (commit b96e210), which
-tile-signoff-5 repeated on the rebuilt tile (commit fa1bc6f). Top figures are
+tile-signoff-5 and tile-signoff-6 repeated on rebuilt tiles (commits fa1bc6f
+and 70dbb48). Top figures are
 from cluster-signoff-5 (the database of the third ECO round, commit 2e986a2,
 figures recorded in commit 70dbb48) and the project's scripts on it
 (cluster-checks-4, which ended after the boundary comparison); the rows that
 cluster-checks-4 did not reach keep the figures of cluster-signoff-4 and
 cluster-checks-3 on the second round's database (commit 4cbabd4; scripts of
 commits 99753da and 8cc4b90) and say so. The README's figures were last
-updated after commit c386b7f. The mutant figures of the cluster are
+updated after commit e005376. The mutant figures of the cluster are
 from f24e20c.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks | tile-signoff-4 |
+| SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks (27 in tile-signoff-6) | tile-signoff-4, tile-signoff-6 |
 | SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-5 |
 | core clock at SS, tile | 1.0 GHz | met, setup +2.9 ps | tile-signoff-4 |
 | hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
@@ -93,6 +99,13 @@ boundary comparison).
 
 Open:
 
+- The top's first ECO round on the rebuilt database stops in detailed
+  routing with DRT-1231, no access point to the scan input of
+  `g_pair[6].u_row_stage/bus_data_out[1]`, a flop whose cell, nets and
+  neighbours the ECO leaves as they were. It stops the same way without the
+  hold rounds (cluster-eco-6). The cause was not found, and until it is, the
+  committed flow ends there and the top has no sign-off run on its current
+  flow.
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
@@ -110,8 +123,10 @@ Open:
   scan stitching has since been changed so that each chain passes through
   the top's own flops west of the middle on its way from its port to the
   first tile, and east of it on the way back from the last tile, so no port
-  path crosses the row. The change takes effect in the top's rebuild and has
-  not yet been timed.
+  path crosses the row. On the rebuilt top the setup repair at global route
+  now ends at +0.2 ps where it had left -282.0 ps on tile 0's scan input,
+  with 355 hold buffers instead of 1,049 (cluster-grt-5), but flat timing has
+  not run on a routed database with it.
 - The flat clock skew after the third ECO round is not measured: the clock
   report of cluster-checks-4 did not run to the end. On the second round's
   database it was 108.2 ps at SS against 100 (cluster-checks-3), with 148 of
@@ -128,20 +143,22 @@ Open:
   counted on is not there once the net keeps its routed wires. The rerouting
   ECO now gives every net that the repair left with its pins its extracted
   parasitics back and repairs hold again on them (`ECO_HOLD_ROUNDS`, three
-  rounds at the top). Its SPEF subset has unit tests, but the rounds have not
-  yet run on a routed top.
+  rounds at the top). On the rebuilt top's first round (cluster-eco-6) they
+  showed the repair 32 ps off (+2.24 ps by its own timing, -30.11 ps on the
+  extracted wires) and brought hold to +2.36 ps, short of the 10 ps margin,
+  because each further repair again reads +10.01 ps on its own timing without
+  changing a cell. On the tile the same view read 4.96 ps where sign-off reads
+  2.9 ps (eco-hold-2).
 - The routed trunk: before the ECO the rebuilt top's tile pins spread over
   53.9 ps, the west half of the trunk being early, which the ECO's delay
   stages brought to 15.9 ps. cluster-grt-4 found the longer trunk nets partly
   on M4 against the clock layer range; the cause was not found.
-- `make signoff` from a clean checkout has not run from end to end in one
-  session: from the stage times on record it takes about 14 hours. Its stages
-  were run across sessions from a kept build folder. That folder was lost
-  when the machine was replaced, and `make signoff` was started again from an
-  empty folder at commit 70dbb48; it had rebuilt the tile's synthesis to the
-  same 26,598 cells as tile-signoff-4 when these figures were written. Until
-  it reaches the top's final stage, the top's records stand on runs whose
-  databases are no longer kept.
+- `make signoff` from a clean checkout has not run from end to end. Started
+  on an empty folder at commit 70dbb48, it rebuilt the tile to its views in
+  79 minutes and the top through detailed routing in another 86 (tile-rebuild-2,
+  cluster-grt-5, cluster-route-4), and then stopped in the first ECO round.
+  The top's records before cluster-grt-5 stand on databases that are no
+  longer kept.
 
 RTL freeze was declared at commit f24e20c, after the tile's sign-off runs
 called for no RTL change. Later RTL changes need a reason from a report, a
@@ -175,16 +192,18 @@ in the level's `config.mk` or the tile views that it reads have changed, so a
 kept build folder goes on from the last finished stage. The tile runs on four
 threads and the top on eight, its detailed route and rerouting ECO on twelve;
 a stage repeats exactly only at the same count. It has not yet run from end to end.
-From the stage times on record it takes about fourteen hours: the tile to its
-views 3 hours 35 minutes on four threads (detailed route 2 hours 31 minutes,
-ECO 33, in tile-rebuild-1), the top from synthesis through its tree 20 minutes
-on eight (cluster-cts-5), global route 70 minutes (cluster-grt-4), detailed
-route 2 hours 4 minutes on twelve (cluster-route-3), the ECO 79 minutes
-(cluster-eco-3), its second round 61 minutes on twelve (cluster-eco-4), its third 52
-minutes on twelve and the final stage 8 (cluster-eco-5), the tile's sign-off run 42 minutes (tile-signoff-5), the
-top's 63 minutes with 12 jobs (cluster-signoff-2, drc on 396 windows), and
-the scripts 102 minutes, 28 of them the top's scan simulation
-(cluster-checks-3). `build/signoff/history.tsv` keeps each step's time across
+The stage times depend on the machine. On the machine of tile-rebuild-2 the
+tile took 79 minutes from synthesis to its views on four threads (detailed
+route 51), the top from synthesis through its tree 7 minutes on eight, its
+global route 31 and its detailed route 48 on twelve (cluster-grt-5,
+cluster-route-4), and the tile's whole sign-off run 16 minutes with 4 jobs
+(tile-signoff-6). The top's ECO rounds, final stage, sign-off run and the
+scripts have not run on that machine. On earlier machines they took 79, 61
+and 52 minutes for the three ECO rounds, 8 for the final stage, 63 for the
+top's sign-off run with 12 jobs and 102 for the scripts, 28 of them the top's
+scan simulation (cluster-eco-3 to cluster-eco-5, cluster-signoff-2,
+cluster-checks-3), where the tile's detailed route alone took 2 hours 31
+minutes. `build/signoff/history.tsv` keeps each step's time across
 runs. `SIGNOFF_LEVELS=gsa_cluster make signoff` signs off the top alone and
 keeps the tile's run folder, which the top's run reads; the tile's run must
 then be one on the same tile GDS and RTL.
