@@ -136,6 +136,8 @@ export CLOCK_SINK_SLEW = 60
 # many times, since a repair on estimates of those nets read 10 ps where the routed result
 # held 0.8 ps (cluster-eco-5).
 export ECO_HOLD_ROUNDS = 3
+# every signal net of a cell with a net to route again is routed again (eco_route.tcl)
+export ECO_REROUTE_CELL_NETS = 1
 
 #: early eco
 # third ECO round (eco_early.tcl): clock branches whose top registers arrive before the

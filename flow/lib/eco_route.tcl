@@ -227,6 +227,29 @@ foreach net [$block getNets] {
   }
 }
 
+# Every other signal net on a cell with a net to route again is routed again too. At the
+# top the router stopped with no access point to a flop's scan input (DRT-1231), whose own
+# net kept its wires while the flop's clock and scan enable nets were routed again.
+if {[info exists ::env(ECO_REROUTE_CELL_NETS)]} {
+  set beside 0
+  foreach name [dict keys $routing] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      foreach other [$inst getITerms] {
+        set neighbour [$other getNet]
+        if {$neighbour eq "NULL" || [$neighbour isSpecial] || [$neighbour getSigType] in {CLOCK POWER GROUND}} continue
+        if {[dict exists $routing [$neighbour getName]]} continue
+        dict set routing [$neighbour getName] 1
+        incr beside
+      }
+    }
+  }
+  puts "eco: $beside more nets on the same cells"
+}
+
 foreach name [dict keys $routing] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
