@@ -414,13 +414,14 @@ something is linked from the first column.
      - 580.8 mm of wire, 48 minutes
    * - `cluster-eco-6 <cluster_route.rst>`_
      - 30889d6, 254024d
-     - top, first ECO round with hold rounds, twice, and once without them
+     - top, first ECO round with hold rounds, twice, once without them, and once without them
+       but with every net of a touched cell routed again
      - -24.85 (merged view), +5.96 (repair's own, without the rounds)
      - 
      - +2.36 (merged view; the repair's own read +10.01)
      - 
-     - stopped: DRT-1231 in pass 2 (all three runs)
-     - not finished
+     - DRT-1231 in pass 2 in the first three; 0 markers in the last (20,517 nets)
+     - rounds two and three not run
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

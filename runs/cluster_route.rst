@@ -378,3 +378,24 @@ rounds. The top's flow now stops in its first ECO round, and ``make signoff``
 does not reach the top's GDS until this is solved. The layout picture of
 this build was not written, because no stage after the global route
 finished.
+
+In the session stopped before routing, the flop's scan input net
+(``net11059``) was not among the nets to route again, while its clock net
+(a split leaf) and its scan enable net were. A further copy of the round
+without the hold rounds therefore also routed again every other signal net of
+each cell that had a net to route again (clock, supply and block pins
+aside). That added 17,208 nets, 20,517 in all, and the router went on past
+its third pass and ended with no marker, 35 minutes for the whole round:
+
+.. code-block:: text
+
+   eco: 17208 more nets on the same cells
+   eco: 20517 nets to route again, 1958 of them only for lying over changed cells
+   pass     0        1       2     3    4   5   6   7
+   markers  15,881   1,259   677   14   2   1   1   0
+
+The rule is in ``eco_route.tcl`` under ``ECO_REROUTE_CELL_NETS``, which only
+the top sets. It reroutes about half of the top's signal nets, whose
+extracted wires the hold rounds had relied on, and the round with both the
+hold rounds and this rule has not run. Its timing after routing was not
+extracted.
