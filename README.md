@@ -29,9 +29,10 @@ the machine was replaced. From an empty folder, `make signoff` rebuilt the
 tile with every figure as before and the top through detailed routing, with
 its scan chains now stitched through the top's own flops at both ends and
 hold rounds in its ECO (cluster-grt-5, cluster-route-4). The top's first ECO
-round then stops in the router (DRT-1231, cluster-eco-6), so the committed
-flow does not yet take the top to GDS, and the top's figures below come from
-cluster-signoff-5. The RTL is frozen at commit f24e20c.
+round stopped in the router (DRT-1231, cluster-eco-6). A rule that routes
+every net of a touched cell again got a copy of that round past it, but the
+committed flow has not yet taken the rebuilt top to GDS, and the top's
+figures below come from cluster-signoff-5. The RTL is frozen at commit f24e20c.
 
 ## Targets and results
 
@@ -45,7 +46,7 @@ figures recorded in commit 70dbb48) and the project's scripts on it
 cluster-checks-4 did not reach keep the figures of cluster-signoff-4 and
 cluster-checks-3 on the second round's database (commit 4cbabd4; scripts of
 commits 99753da and 8cc4b90) and say so. The README's figures were last
-updated after commit e005376. The mutant figures of the cluster are
+updated after commit 0231b86. The mutant figures of the cluster are
 from f24e20c.
 
 | Target | Limit | Result | Run |
@@ -99,13 +100,16 @@ boundary comparison).
 
 Open:
 
-- The top's first ECO round on the rebuilt database stops in detailed
+- The top's first ECO round on the rebuilt database stopped in detailed
   routing with DRT-1231, no access point to the scan input of
-  `g_pair[6].u_row_stage/bus_data_out[1]`, a flop whose cell, nets and
-  neighbours the ECO leaves as they were. It stops the same way without the
-  hold rounds (cluster-eco-6). The cause was not found, and until it is, the
-  committed flow ends there and the top has no sign-off run on its current
-  flow.
+  `g_pair[6].u_row_stage/bus_data_out[1]`, a flop whose scan input net kept
+  its wires while its clock and scan enable nets were routed again, with and
+  without the hold rounds (cluster-eco-6). Routing every other signal net of
+  such a cell again (`ECO_REROUTE_CELL_NETS`, now set at the top) let a copy
+  of that round without the hold rounds end with no marker, at the cost of
+  20,517 nets routed again instead of 3,309. The round with both rules, the
+  second and third rounds and the final stage have not run on the rebuilt
+  top, so it has no GDS or sign-off run on its current flow.
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
@@ -156,7 +160,8 @@ Open:
 - `make signoff` from a clean checkout has not run from end to end. Started
   on an empty folder at commit 70dbb48, it rebuilt the tile to its views in
   79 minutes and the top through detailed routing in another 86 (tile-rebuild-2,
-  cluster-grt-5, cluster-route-4), and then stopped in the first ECO round.
+  cluster-grt-5, cluster-route-4), and then stopped in the first ECO round,
+  before the rule above was added.
   The top's records before cluster-grt-5 stand on databases that are no
   longer kept.
 
