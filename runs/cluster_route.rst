@@ -399,3 +399,17 @@ the top sets. It reroutes about half of the top's signal nets, whose
 extracted wires the hold rounds had relied on, and the round with both the
 hold rounds and this rule has not run. Its timing after routing was not
 extracted.
+
+The round with both rules (``make eco-cluster``, commit 21e8f2d) then ran on
+the same inputs. Its hold rounds read as in the second run (-30.11 ps, then
++2.36 ps, setup -24.85 ps in the merged view), it routed 22,709 nets again
+(18,304 of them for the new rule), and its detailed routing ended with no
+marker:
+
+.. code-block:: text
+
+   pass     0        1       2    3    4   5   6   7
+   markers  16,206   1,264   see the log of eco-cluster   0
+
+The run's later steps (the extraction for the second round and the rounds
+after it) had not ended when these records were written.
