@@ -408,8 +408,8 @@ marker:
 
 .. code-block:: text
 
-   pass     0        1       2    3    4   5   6   7
-   markers  16,206   1,264   see the log of eco-cluster   0
+   pass     0        1       2     3    4   5   6   7
+   markers  16,206   1,264   688   30   2   2   8   0
 
 The run's later steps (the extraction for the second round and the rounds
 after it) had not ended when these records were written.
