@@ -138,6 +138,9 @@ export CLOCK_SINK_SLEW = 60
 export ECO_HOLD_ROUNDS = 3
 # every signal net of a cell with a net to route again is routed again (eco_route.tcl)
 export ECO_REROUTE_CELL_NETS = 1
+# the setup repair removes no buffer, since the merge of two nets' global routes that a removal
+# makes stopped the third round with GRT-0703 (eco_route.tcl)
+export ECO_KEEP_BUFFERS = 1
 
 #: early eco
 # third ECO round (eco_early.tcl): clock branches whose top registers arrive before the

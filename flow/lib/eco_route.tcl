@@ -62,7 +62,16 @@ repair_design -slew_margin 20
 
 # setup at SS
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000
+# Removing a buffer inside the incremental global route merges the global routes of the two
+# nets that it joined, and on the top's third round that merge stopped the repair with
+# GRT-0703 (no segment at the removed buffer's pin, cluster-eco-7). With ECO_KEEP_BUFFERS
+# set, the setup repair removes no buffer; the same round then met setup by six threshold
+# swaps.
+set setup_options {}
+if {[info exists ::env(ECO_KEEP_BUFFERS)]} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 {*}$setup_options
 
 # Halo input hold at FF. The resizer's hold repair left these at -10 ps after 400 rounds,
 # so each register short of the margin gets a buffer at its D pin, which is then made
