@@ -412,4 +412,86 @@ marker:
    markers  16,206   1,264   688   30   2   2   8   0
 
 The run's later steps (the extraction for the second round and the rounds
-after it) had not ended when these records were written.
+after it) had not ended when these records were written. The second round
+then ran (``make eco2-cluster``) and the third stopped in its setup repair;
+both are recorded under cluster-eco-7.
+
+cluster-eco-7
+-------------
+
+The second and third ECO rounds on the rebuilt top, and its final stage.
+
+The second round (``make eco2-cluster``, commit 21e8f2d) read the first
+round's extraction, split six clock leaves and repaired slew with ten
+buffers. Its hold rounds went from -9.41 ps to +3.23 ps, and with the
+cell-nets rule it routed 5,450 nets again (4,766 for the rule) to no marker:
+
+.. code-block:: text
+
+   worst slack max -0.04   worst slack min 3.23      (extracted, before the edits)
+   eco leaves: 6 clock leaves split
+   repair_timing -setup: no setup violations found
+   eco hold: round 0, 40008 nets extracted, 142 estimated, worst hold -9.41 ps
+   eco hold: round 1, 39936 nets extracted, 286 estimated, worst hold -4.19 ps
+   eco hold: round 2, 39935 nets extracted, 289 estimated, worst hold 3.23 ps
+   eco hold: round 3, 39935 nets extracted, 289 estimated, worst hold 3.23 ps
+   worst slack max -20.44   worst slack min 3.23     (merged view)
+   pass     0       1     2     3   4   5   6
+   markers  7,786   644   344   7   1   1   0
+
+The third round then made six clock branches of the top's early registers
+later (``eco early: after the last splice, 4973 clock pins, 429.0 to 496.2 ps
+at SS (0 early)``). It read -16.64 ps of setup on the second round's
+extraction, at ``u_tile[15]/cfg_data[14]``, 16.6 ps less than the second
+round had begun with. Its setup repair stopped at its first move:
+
+.. code-block:: text
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -16.645 | -34.3 | -37.3 | 7 | u_tile\[15\]/cfg_data[14]
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_route.tcl, 65 GRT-0703
+
+The repair's first move is the removal of a buffer (``Repair move sequence:
+UnbufferMove VTSwapSpeed ...``). Inside an incremental global route, removing
+a buffer merges the global routes of the two nets that it joined, and that
+merge looks for a segment ending at the buffer's pin, which is what GRT-0703
+reports missing. A copy of the round whose setup repair was given
+``-skip_buffer_removal`` (a flow variant of its own, on the same inputs) met
+setup by six threshold swaps:
+
+.. code-block:: text
+
+   0*  | 0 | 0 | 0 | 0 | 0 | +0.0% | -16.645 | -34.3 | -37.3 | 7 | u_tile\[15\]/cfg_data[14]
+   13* | 0 | 6 | 0 | 0 | 0 | +0.0% |   6.710 |   0.0 |   0.0 | 7 | u_tile\[6\]/cfg_data[2]
+   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+
+The rerouting ECO now takes ``ECO_KEEP_BUFFERS``, which the top sets: its
+setup repair then removes no buffer (commit 4fd786f). The tile does not set
+it, and the tile's first ECO round, which removes one buffer, is unchanged.
+Why the merged route has no segment at that pin was not found.
+
+With that commit, ``make eco-cluster eco2-cluster eco3-cluster
+final-cluster`` ran again from the routed database. The first and second
+rounds, whose setup repairs found nothing to repair, wrote databases equal
+byte for byte to those of commit 21e8f2d (36 and 25 minutes). The third
+round (35 minutes) met setup as its copy had, and then:
+
+.. code-block:: text
+
+   eco hold: round 0, 40193 nets extracted, 45 estimated, worst hold -16.95 ps
+   eco hold: round 1, 40144 nets extracted, 143 estimated, worst hold 3.15 ps
+   eco hold: round 2, 40144 nets extracted, 143 estimated, worst hold 3.15 ps
+   eco hold: round 3, 40144 nets extracted, 143 estimated, worst hold 3.15 ps
+   worst slack max -23.71   worst slack min 3.15     (merged view)
+   eco: 4381 nets to route again, 234 of them only for lying over changed cells
+   pass     0       1     2     3   4   5   6
+   markers  5,287   392   190   4   1   1   0
+
+Wire length is 582.0 mm. The final stage wrote the top's GDS in 5 minutes.
+The layout picture of this database is ``runs/images/cluster_routed.png``.
+
+In each round the hold repair, which by its own timing keeps 5 ps of setup,
+leaves setup 20 to 24 ps short in the merged view (-0.04 to -20.44 ps in the
+second round, +6.71 to -23.71 ps in the third), and the third round began
+16.6 ps short on the second round's extracted wires. Which of these figures
+holds on the routed wires is sign-off's to say (cluster-signoff-6).

@@ -2,19 +2,19 @@ name,figure,value
 gsa_cluster,bench_sustained_end_ns,20245
 gsa_cluster,bench_sustained_start_ns,15357
 gsa_cluster,bench_sweep_cycles,156
-gsa_cluster,cell_area_um2,4747.76
+gsa_cluster,cell_area_um2,4718.25
 gsa_cluster,core_area_um2,191180
 gsa_cluster,die_area_um2,196866
 gsa_cluster,excepted_endpoints,684
 gsa_cluster,exceptions,12
-gsa_cluster,hold_slack_ns,0.000845
+gsa_cluster,hold_slack_ns,0.003091
 gsa_cluster,max_delays_ns,1
 gsa_cluster,period_ns,1
-gsa_cluster,power_mw,222.306
-gsa_cluster,setup_slack_ns,0.007167
+gsa_cluster,power_mw,222.259
+gsa_cluster,setup_slack_ns,-0.007233
 gsa_cluster,synth_cells,24727
 gsa_cluster,timed_endpoints,40904
-gsa_cluster,wire_length_um,567511
+gsa_cluster,wire_length_um,582026
 gsa_tile,bench_sustained_end_ns,20245
 gsa_tile,bench_sustained_start_ns,15357
 gsa_tile,bench_sweep_cycles,156
