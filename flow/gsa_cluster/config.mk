@@ -155,6 +155,14 @@ export CLOCK_LATE_FAST = 356
 # buffers tried after a branch's topmost clock cell, shortest delay first
 export CLOCK_EARLY_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
+#: swap eco
+# fourth ECO round (eco_swap.tcl on the third round's result): threshold swaps only, timed
+# with this much more setup and hold uncertainty than the constraints give (eco_margin.sdc).
+# The third round's hold repair left setup 7.2 ps short at sign-off on one endpoint, where
+# its own merged view had read 23.7 ps short (cluster-signoff-6).
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 2
+
 #: final
 # final report: cells named as a net renamed (final_names.tcl), then grid analysis above M6
 # (layer_rc.tcl, which final_names.tcl sources)

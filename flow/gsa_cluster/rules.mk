@@ -22,7 +22,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 .PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
-  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster eco3-cluster final-cluster \
+  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster eco3-cluster eco4-cluster final-cluster \
   stage-report-cluster
 
 # estimated tile views, until the tile's own are given by TILE_VIEWS
@@ -86,6 +86,8 @@ CLUSTER_ECO2_INPUTS = $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb constraints/
 CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.sdc \
   $(addprefix $(CLUSTER_FLOW)/,eco_early.tcl eco_cell_names.tcl cell_names.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
+CLUSTER_ECO4_INPUTS = $(CLUSTER_ECO3)/5_4_eco_route.odb constraints/gsa_cluster.sdc \
+  $(CLUSTER_FLOW)/eco_margin.sdc $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_GDS) \
   $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl cell_names.tcl layer_rc.tcl)
 
@@ -119,7 +121,10 @@ $(CLUSTER_BUILD)/stamps/eco2: FORCE | $(CLUSTER_BUILD)/eco.done
 $(CLUSTER_BUILD)/stamps/eco3: FORCE | $(CLUSTER_BUILD)/eco2.done
 	$(call cluster_stamp,$(CLUSTER_ECO3_INPUTS),design tile views corners clock tree routing rerouting eco early eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS))
 
-$(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco3.done
+$(CLUSTER_BUILD)/stamps/eco4: FORCE | $(CLUSTER_BUILD)/eco3.done
+	$(call cluster_stamp,$(CLUSTER_ECO4_INPUTS),design tile views corners swap eco,$(CLUSTER_DONT_USE))
+
+$(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco4.done
 	$(call cluster_stamp,$(CLUSTER_FINAL_INPUTS),design tile views corners routing final gds,$(CLUSTER_DONT_USE))
 
 # Synthesis maps to RVT and LVT alone. SLVT serves the clock trunk and repair.
@@ -202,7 +207,7 @@ $(CLUSTER_BUILD)/eco2.done: $(CLUSTER_BUILD)/stamps/eco2
 # Third ECO round, on the second round's result with parasitics extracted from it, in flow
 # variant eco3. Its clock edit (eco_early.tcl) makes later the branches whose top registers
 # arrive so early that flat skew at SS was 108.2 ps (cluster-checks-3), and its repairs
-# then restore setup and hold around them. Its result takes the place of 5_route.odb.
+# then restore setup and hold around them.
 CLUSTER_ECO3 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco3
 $(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
 	mkdir -p $(CLUSTER_ECO3)
@@ -214,7 +219,23 @@ $(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
 	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_named.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_named.odb ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_early.tcl)
-	cp $(CLUSTER_ECO3)/5_4_eco_route.odb $(CLUSTER_RESULTS)/5_route.odb
+	touch $@
+
+# Fourth ECO round, in variant eco4: threshold swaps alone (eco_swap.tcl) on the third
+# round's result with parasitics extracted from it, so that every wire stays as routed.
+# The third round's hold repair timed setup on estimates and left one endpoint 7.2 ps short
+# at sign-off (cluster-signoff-6); the swaps time the cluster's constraints with the margins
+# of config.mk's swap section (eco_margin.sdc). Its result takes the place of 5_route.odb.
+CLUSTER_ECO4 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco4
+$(CLUSTER_BUILD)/eco4.done: $(CLUSTER_BUILD)/stamps/eco4
+	mkdir -p $(CLUSTER_ECO4)
+	cp $(CLUSTER_ECO3)/5_4_eco_route.odb $(CLUSTER_ECO4)/5_4_eco_third.odb
+	cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_ECO4)/5_route.sdc
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_third.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_swap ECO_INPUT=5_4_eco_third.odb CLUSTER_SDC=$(abspath $(CLUSTER_FLOW)/eco_margin.sdc)
+	cp $(CLUSTER_ECO4)/5_4_eco_swap.odb $(CLUSTER_RESULTS)/5_route.odb
 	touch $@
 
 $(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/stamps/final
@@ -233,6 +254,7 @@ route-cluster: $(CLUSTER_BUILD)/route.done
 eco-cluster: $(CLUSTER_BUILD)/eco.done
 eco2-cluster: $(CLUSTER_BUILD)/eco2.done
 eco3-cluster: $(CLUSTER_BUILD)/eco3.done
+eco4-cluster: $(CLUSTER_BUILD)/eco4.done
 final-cluster: $(CLUSTER_BUILD)/final.done
 
 # placed timing at SS and a picture of the placed top
