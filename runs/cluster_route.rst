@@ -487,11 +487,35 @@ round (35 minutes) met setup as its copy had, and then:
    pass     0       1     2     3   4   5   6
    markers  5,287   392   190   4   1   1   0
 
-Wire length is 582.0 mm. The final stage wrote the top's GDS in 5 minutes.
-The layout picture of this database is ``runs/images/cluster_routed.png``.
+Wire length is 582.0 mm. The final stage then wrote this database's GDS in
+5 minutes, and cluster-signoff-6 timed it.
 
 In each round the hold repair, which by its own timing keeps 5 ps of setup,
 leaves setup 20 to 24 ps short in the merged view (-0.04 to -20.44 ps in the
 second round, +6.71 to -23.71 ps in the third), and the third round began
 16.6 ps short on the second round's extracted wires. Which of these figures
 holds on the routed wires is sign-off's to say (cluster-signoff-6).
+
+cluster-eco-8
+-------------
+
+The fourth ECO round (``make eco4-cluster``, commit 8a1c82d): threshold swaps
+alone (``eco_swap.tcl``) on the third round's routed database, with
+parasitics extracted from it and the cluster's constraints with 10 ps more
+setup and 2 ps more hold uncertainty (``eco_margin.sdc``). Every wire stays as
+routed, so the round routes nothing and took 5 minutes with the final stage:
+
+.. code-block:: text
+
+   eco swap before: setup -17.2 ps at SS, hold -5.0 ps at FF, 0 swaps
+   eco swap after slew: setup -17.2 ps at SS, hold -5.0 ps at FF, 0 swaps
+   eco swap after setup: setup 2.4 ps at SS, hold -5.0 ps at FF, 5 swaps
+   eco swap after: setup 2.4 ps at SS, hold -1.5 ps at FF, 7 swaps
+
+Less the margins, the round's own extraction read setup at -7.2 ps before the
+swaps, as sign-off had (cluster-signoff-6), and +12.4 ps after them. It read
+hold at -3.0 ps before, where sign-off had read +3.1 ps on the same
+database, and +0.5 ps after two swaps to slower cells; the hold swaps stop
+where setup would fall under its worst figure. The 6 ps between the round's
+hold and sign-off's was not traced. The layout picture of this database is
+``runs/images/cluster_routed.png``.

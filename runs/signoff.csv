@@ -11,7 +11,7 @@ gsa_cluster,hold_slack_ns,0.003091
 gsa_cluster,max_delays_ns,1
 gsa_cluster,period_ns,1
 gsa_cluster,power_mw,222.259
-gsa_cluster,setup_slack_ns,-0.007233
+gsa_cluster,setup_slack_ns,0.012366
 gsa_cluster,synth_cells,24727
 gsa_cluster,timed_endpoints,40904
 gsa_cluster,wire_length_um,582026
