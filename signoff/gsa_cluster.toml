@@ -99,6 +99,6 @@ reason = "both resets are asserted asynchronously and released through a reset s
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile[0]/scan_in*"]
 stage = "layout"
-reason = "the top's own flops become scan flops after synthesis and are stitched after placement: chains 0 to 7 run on from tile 15's scan outputs through the clk flops to scan_out[7:0], and chain 8 runs through the host_clk flops from scan_in[8] to scan_out[8], in place of the RTL's constant"
+reason = "the top's own flops become scan flops after synthesis and are stitched after placement: chain k of 0 to 7 runs from scan_in[k] through the clk flops west of the row's middle into tile 0's scan_in[k], on through the sixteen tiles, and from tile 15's scan_out[k] through the clk flops east of the middle to scan_out[k], so tile 0's scan inputs are rewired from the ports to the last west flop of each chain; chain 8 runs through the host_clk flops from scan_in[8] to scan_out[8], in place of the RTL's constant"
