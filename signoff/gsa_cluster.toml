@@ -98,7 +98,7 @@ from = ["rst_n", "host_rst_n"]
 reason = "both resets are asserted asynchronously and released through a reset synchronizer in each domain that uses them"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile[0]/scan_in*"]
+hold = { scan_en = 0, "u_tile[0]/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops become scan flops after synthesis and are stitched after placement: chain k of 0 to 7 runs from scan_in[k] through the clk flops west of the row's middle into tile 0's scan_in[k], on through the sixteen tiles, and from tile 15's scan_out[k] through the clk flops east of the middle to scan_out[k], so tile 0's scan inputs are rewired from the ports to the last west flop of each chain; chain 8 runs through the host_clk flops from scan_in[8] to scan_out[8], in place of the RTL's constant"
+reason = "the top's own flops become scan flops after synthesis and are stitched after placement: chain k of 0 to 7 runs from scan_in[k] through the clk flops west of the row's middle into tile 0's scan_in[k], on through the sixteen tiles, and from tile 15's scan_out[k] through the clk flops east of the middle to scan_out[k], so tile 0's scan inputs are rewired from the ports to the last west flop of each chain. They are held rather than listed, since they are a block's pins and not ports, and in function mode the tile reads them only at its scan flops' scan inputs, which scan_en at 0 deselects; chain 8 runs through the host_clk flops from scan_in[8] to scan_out[8], in place of the RTL's constant"
