@@ -422,6 +422,45 @@ something is linked from the first column.
      - 
      - DRT-1231 in pass 2 in the first three; 0 markers in the last (20,517 nets)
      - rounds two and three not run
+   * - `cluster-eco-7 <cluster_route.rst>`_
+     - 21e8f2d, 4fd786f
+     - top, second and third ECO rounds; the third stopped with GRT-0703 in its setup repair
+       until buffer removal was left out; first three rounds run again, GDS
+     - -23.71 (merged view); -7.2 at sign-off
+     - 
+     - +3.15 (merged view); +3.1 at sign-off
+     - 
+     - 0 markers in both rounds (5,450 and 4,381 nets)
+     - rounds one and two equal byte for byte when run again; 582.0 mm of wire
+   * - `cluster-eco-8 <cluster_route.rst>`_
+     - 8a1c82d
+     - top, fourth ECO round: threshold swaps alone with 10 ps more setup and 2 ps more hold
+       uncertainty, GDS
+     - +12.4 (own extraction less the margin)
+     - 
+     - +0.5 (own extraction less the margin)
+     - 
+     - no routing
+     - 7 swaps, 5 minutes with the final stage
+   * - `cluster-signoff-6 <cluster_signoff.rst>`_
+     - 4fd786f (record of 35af7ab)
+     - top, record run of six checks on the third round's database
+     - -7.2 (one endpoint)
+     - -7.2
+     - +3.1 (FF)
+     - 
+     - pass
+     - 4,718.2 um2 of top cells
+   * - `cluster-signoff-7 <cluster_signoff.rst>`_
+     - 47858cf, database of 8a1c82d (record of 4dc4e08)
+     - top, seventh whole sign-off run: OPEN, 29 passed, lvs wells open ('tool:'); the first whole
+       run beside it failed equiv and rtl on tile 0's rewired scan inputs
+     - +12.4
+     - 0
+     - +3.1 (FF)
+     - 
+     - pass
+     - 4,718.2 um2 of top cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -501,3 +540,9 @@ Function runs of the sign-off command (``--only``) have a table of their own.
        comparison)
      - flat SS setup -15.3 ps (tile 0's scan input 1 from its port) fails, hold +15.1 ps; FF setup
        +247.7 ps, hold +0.8 ps; boundary within 4.6 ps; clock report and the rest not run to the end
+   * - `cluster-checks-5 <cluster_signoff.rst>`_
+     - 8a1c82d (run folders of cluster-signoff-7's record run and tile-signoff-6)
+     - project scripts on the fourth ECO round's database: flat timing, boundary, clocks, SLVT,
+       pins, floorplan, tile cell in the top's GDS, four-state and scan simulations
+     - all 12 pass in 62 minutes: flat SS setup +9.4 ps, hold +20.2 ps; FF hold +3.1 ps; boundary
+       within 4.3 ps; flat skew 86.3 ps and insertion 515.3 ps at SS; tile pins 14.3 ps apart

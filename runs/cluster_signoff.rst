@@ -416,3 +416,137 @@ The path was not read in full before the log was lost, so the change is not
 traced; the third round made the top's early clock branches later, which
 moves the mean clock arrival near which the flat SDC picks its port
 reference register.
+
+cluster-signoff-6
+-----------------
+
+The rebuilt top's database after its third ECO round (cluster-eco-7, final
+stage of commit 4fd786f), with the new scan stitching. A ``--only
+power,slack,size,placement,routing,clocks --record`` run (6 minutes) wrote
+its figures to ``runs/signoff.csv`` (commit 35af7ab) and failed on one
+setup endpoint:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 92 s
+         fail setup/func/SS: -0.007233 ns (at least 0), g_pair[3].u_row_stage/bus_data_out[2]$_DFF_P_/QN
+              to u_tile[6]/cfg_data[2]; 1 of 20368 endpoints miss, by 0.007233 ns in all
+   figures: cell_area_um2=4718.2 wire_length_um=5.8203e+05 power_mw=222.26 setup_slack_ns=-0.007233
+            hold_slack_ns=0.003091
+
+This is the endpoint whose setup the third round's repair had brought to
++6.7 ps by its own timing before its hold rounds, which then read -23.7 ps in
+the merged view (cluster-eco-7). The whole run that had started beside the
+project's scripts was stopped, and the fourth ECO round (cluster-eco-8)
+followed.
+
+cluster-signoff-7
+-----------------
+
+The top's database after the fourth ECO round (cluster-eco-8, built at
+commit 8a1c82d), with the tile's run folder of tile-signoff-6. A ``--only
+power,slack,size,placement,routing,clocks --record`` run (8 minutes) wrote its
+figures to ``runs/signoff.csv`` (commit 4dc4e08); all six checks passed:
+
+.. code-block:: text
+
+   setup/func/SS  0.012366 ns, g_pair[7].u_row_stage/bus_data_out[1]$_DFF_P_/QN to u_tile[15]/cfg_data[1]
+   hold/func/FF   0.003091 ns, g_pair[0].g_column[1].u_column/g_ram[0].enable$_SDFF_PP0_/QN
+                  to g_pair[0].g_column[1].u_column/g_ram[0].u_ram.u_ram/ce_in
+   hold/func/SS   0.020208 ns, g_pair[4].u_row_stage/bus_data_out[17]$_DFF_P_/QN
+                  to g_pair[4].u_row_stage/g_delay.data_delay[16]$_DFF_P_/SI
+   setup/shift/SS 0.43485 ns
+   port_skew/func/SS/clk 0.024178 ns (at most 0.05); port_skew/func/SS/host_clk 0.016727 ns (at most 0.1)
+   figures: cell_area_um2=4718.2 wire_length_um=5.8203e+05 power_mw=222.26 setup_slack_ns=0.012366
+            hold_slack_ns=0.003091
+
+The first whole run beside it (commit 8a1c82d) failed two checks that the
+new scan stitching had brought, which no whole run had met before:
+
+.. code-block:: text
+
+   FAIL  equiv   fail macros: 8 of 9616 macro inputs differ from the synthesised netlist: u_tile[0]/scan_in[0], ...
+   FAIL  rtl     fail registers: 4 of 5601 registers' next states differ from the RTL: u_packet_decoder.state[0], ...
+                 fail macros: 8 of 9616 macro inputs differ from the RTL: u_tile[0]/scan_in[0], ...
+
+Each chain now reaches tile 0 from the last of the top's west flops, where the
+RTL and the synthesized netlist feed tile 0's ``scan_in`` from the ports. The
+register item followed from it: ``points.txt`` lists the four state
+registers as unmatched and four registers of the final netlist,
+``_22193_`` to ``_22196_`` (the packet decoder's recoded state machine, so
+named by synthesis), as found only there. Listing ``u_tile[0]/scan_in*``
+among the ``[[inserted]]`` ports (commit d0ae06a) stopped equiv with an
+error, since that list takes only ports:
+
+.. code-block:: text
+
+   ERROR equiv   error run: [[inserted]] ports: u_tile[0]/scan_in* matches no port of the final netlist
+
+The configuration now holds ``u_tile[0]/scan_in`` at 0 beside ``scan_en``
+(commit 47858cf). The tile reads these inputs only at its scan flops' scan
+inputs, which ``scan_en`` at 0 deselects; the tile's own equiv and rtl pass
+with its ``scan_in`` listed as inserted (tile-signoff-6). With that, equiv
+alone passed in 28 s, and the whole run (commit 47858cf, 8 jobs) gave:
+
+cluster-checks-5
+----------------
+
+``SIGNOFF_TILE_RUN=build/signoff/tile6 SIGNOFF_CLUSTER_RUN=build/signoff/gsa_cluster_q8
+flow/signoff_run.sh scripts`` (commit 8a1c82d) on the fourth ECO round's
+database, with the run folders of cluster-signoff-7's record run and
+tile-signoff-6. Every step passed, in 62 minutes:
+
+.. code-block:: text
+
+   flat-ss     PASS   6.0  flat timing at SS: setup WNS 9.4 ps, hold WNS 20.2 ps
+   flat-ff     PASS   5.9  flat timing at FF: setup WNS 411.5 ps, hold WNS 3.1 ps
+   boundary    PASS  16.2  51136 boundary slacks agree, worst 4.3 ps (SS hold u_tile[0]/cpl_beta[1]), limit 30 ps
+   clocks      PASS   8.2  clock targets met at every level and corner
+   slvt-tile   PASS   0.0  SLVT 1.47% of 27911 cells in gsa_tile, limit 28%
+   slvt-cluster PASS  0.1  SLVT 1.45% of 479036 cells in gsa_cluster, limit 28%
+   pins-tile   PASS   0.0  all checks passed on the tile's 6_final.odb
+   floorplan-check-cluster PASS 0.2  all checks passed on the top's 6_final.odb
+   tile-in-top PASS   1.3  gsa_tile in the top's 6_final.gds equals the tile's 6_final.gds on every layer
+   xcheck-cluster PASS 2.3 676 clk and 338 host_clk samples, 48 commands, 55 response words
+   scan-tile   PASS   0.4  8 chains, 2762 flops, 642 cycles, every scan flop of gsa_tile on a chain
+   scan-cluster PASS 21.7  9 chains, 49741 flops, 6447 cycles, every scan flop of gsa_cluster on a chain
+
+Flat timing at SS no longer misses on tile 0's scan inputs (-15.3 ps in
+cluster-checks-4): with the chains stitched through the top's west flops, no
+scan port path crosses the row, and the worst setup path is now a top
+register into tile 15 at +9.4 ps. The clock report at SS:
+
+.. code-block:: text
+
+   top    top registers       4941    429.1    463.9    496.1     67.1
+   top    sram clock pins       32    444.0    467.3    493.0     48.9
+   top    tile clock pins       16    291.3    298.8    305.6     14.3
+   flat   tile registers     44192    440.6    483.6    515.3     74.7
+   flat insertion delay                        515.3 ps, target  595 ps, met
+   flat skew                                    86.3 ps, target  100 ps, met
+
+At FF the flat figures are 363.3 ps and 87.0 ps, and the tile pins spread over
+16.9 ps. The flat skew at SS, 108.2 ps in cluster-checks-3, is met after the
+third round's clock edit made the early top registers' branches later.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+         note: compared only with scan_en = 0, u_tile[0]/scan_in = 0
+   PASS  rtl          7 of 7 items passed, 1155 s
+         note: not a full proof: 3 of 26484 compare points rest on 20000 random cycles
+               (u_packet_decoder.ram_select[1], u_readout.ram[1], u_seeder.write_lane[3])
+   PASS  ir           drop/VDD 1.0397 % (at most 1.5), 7.28 mV at clkbuf_leaf_4_clk_column_8_net
+                      drop/VSS 1.1909 % (at most 1.5), 8.34 mV at clkbuf_0_clk_column_12_net
+   OPEN  lvs          6 of 7 items passed, 557 s   (wells, as in cluster-signoff-5)
+   PASS  mutants      all 96.667 % (29 of 30), control 95 % (19 of 20), 1572 s
+   PASS  drc          3 of 3 items passed, 2537 s, on 396 of 1,980 windows
+   PASS  levels       gsa_tile build/signoff/tile6/report.json says PASS
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN gsa_cluster (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna,
+                rebuilt, faults
+
+The run took 42 minutes on 8 jobs. With the four state registers matched
+again, rtl's register item passes, which supports the reading above that the
+rewired inputs had caused it. The wells item is unchanged, and its pending
+row now names this run.
