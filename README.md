@@ -90,7 +90,7 @@ Open:
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
-  cluster-signoff-7 (signoff 1.6d) and is unchanged. The own check
+  cluster-signoff-5 and in cluster-signoff-7 (signoff 1.6d) and is unchanged. The own check
   `scripts/layout/tile_in_top.py` stands in and finds the tile cell in the
   top's GDS equal to the tile's signed-off GDS on every layer, 16 copies
   placed (cluster-checks-5).
