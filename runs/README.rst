@@ -546,3 +546,10 @@ Function runs of the sign-off command (``--only``) have a table of their own.
        pins, floorplan, tile cell in the top's GDS, four-state and scan simulations
      - all 12 pass in 62 minutes: flat SS setup +9.4 ps, hold +20.2 ps; FF hold +3.1 ps; boundary
        within 4.3 ps; flat skew 86.3 ps and insertion 515.3 ps at SS; tile pins 14.3 ps apart
+   * - `hold-reference-1 <cluster_route.rst>`_
+     - 2724211 (run folder of cluster-signoff-7)
+     - OpenSTA on the signed-off top in function mode, at FF and at SS and FF together, with the
+       constraints read before or after the parasitics
+     - sign-off's +3.09 ps comes back only with the parasitics read first; read before them, the
+       port budgets come from another register and a scan input reads +0.45 ps (two corners) or
+       -1.85 ps (FF) where sign-off reads +22.54 ps

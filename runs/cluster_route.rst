@@ -516,6 +516,59 @@ Less the margins, the round's own extraction read setup at -7.2 ps before the
 swaps, as sign-off had (cluster-signoff-6), and +12.4 ps after them. It read
 hold at -3.0 ps before, where sign-off had read +3.1 ps on the same
 database, and +0.5 ps after two swaps to slower cells; the hold swaps stop
-where setup would fall under its worst figure. The 6 ps between the round's
-hold and sign-off's was not traced. The layout picture of this database is
-``runs/images/cluster_routed.png``.
+where setup would fall under its worst figure. The layout picture of this
+database is ``runs/images/cluster_routed.png``.
+
+hold-reference-1
+----------------
+
+The round's hold figure and sign-off's differ on the scan input ports, not on
+the registers. The cluster's constraints give every port budget from the
+register nearest the clock's mean arrival (``at_mean_arrival``), and that
+register is chosen when the constraints are read. ``eco_swap.tcl`` and
+``eco_clock.tcl`` read the constraints before the extracted parasitics, so
+they choose it on clock latencies without wires, and a different register
+than sign-off, which reads its parasitics first. OpenSTA was run on the
+signed-off database with sign-off's libraries, parasitics and constraints
+in function mode, at FF alone and with SS and FF loaded together, reading
+the constraints before or after the parasitics (short scripts outside the
+repository, on the database and run folder of cluster-signoff-7, commit
+2724211):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corners
+     - constraints read
+     - register for the port budgets of clk
+     - worst hold at FF
+     - ``scan_in[0]`` to ``u_readout.push_data[5]`` (SI)
+   * - FF
+     - after the parasitics, as sign-off
+     - ``g_pair[7].g_column[0].u_column/g_ram[0].enable``
+     - +3.09 ps, an SRAM chip enable
+     - +22.54 ps
+   * - SS and FF
+     - after the parasitics
+     - ``g_pair[5].g_column[1].u_column/g_ram[0].write``
+     - +3.09 ps, the same endpoint
+     - +23.98 ps
+   * - SS and FF
+     - before the parasitics, as the swap round
+     - ``g_pair[1].u_row_stage/return_valid_out``
+     - +0.45 ps, that scan input
+     - +0.45 ps
+   * - FF
+     - before the parasitics
+     - ``g_pair[2].u_row_stage/line_data_out[12]``
+     - -1.85 ps, that scan input
+     - -1.85 ps
+
+The first row reproduces sign-off's figure and endpoint. The third gives the
++0.5 ps that the round read after its swaps. Its two hold swaps were
+``scan_in_buffer_0`` and ``scan_in_buffer_4``, from LVT to RVT, on scan input
+paths that sign-off reads 22 ps clear. They cost no setup and are kept. The
+rerouting ECO (``eco_route.tcl``) reads its parasitics first and chooses as
+sign-off does. Reading the parasitics first in the other two scripts changes
+the first ECO round's result, so it waits for a rebuild with a whole sign-off
+run and stays open.

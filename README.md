@@ -109,8 +109,13 @@ Open:
   which found the repair 19 to 32 ps off in each round (cluster-eco-6,
   cluster-eco-7), but the repair cannot reach its margin on that view:
   further passes report +10 ps by their own timing without changing a cell.
-  The fourth round's own extraction read hold 6 ps worse than sign-off on the
-  same database, a gap not traced (2 ps on the tile, eco-hold-2).
+  The fourth round read hold 6 ps worse than sign-off on the same database
+  because its swap script, like the first round's clock script, reads the
+  constraints before the parasitics and so takes the port budgets from
+  another register than sign-off does; the difference lies on the scan
+  inputs, 22 ps there (hold-reference-1). Reading the parasitics first
+  changes the first round's result and waits for a rebuild. The tile's 2 ps
+  (eco-hold-2) was not traced.
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
