@@ -553,3 +553,8 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - sign-off's +3.09 ps comes back only with the parasitics read first; read before them, the
        port budgets come from another register and a scan input reads +0.45 ps (two corners) or
        -1.85 ps (FF) where sign-off reads +22.54 ps
+   * - `trunk-layers-1 <cluster_route.rst>`_
+     - 2fc6d63 (tree database of cluster-grt-5)
+     - the top's global route again, with its 30 overflow iterations and with none
+     - the trunk nets' guides lie on M6 alone after the first pass (6,048 overflows left) and
+       partly on M4 after the iterations (232 um of ``clk_trunk_0_7_2_net``, no overflow)

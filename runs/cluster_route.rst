@@ -572,3 +572,45 @@ rerouting ECO (``eco_route.tcl``) reads its parasitics first and chooses as
 sign-off does. Reading the parasitics first in the other two scripts changes
 the first ECO round's result, so it waits for a rebuild with a whole sign-off
 run and stays open.
+
+trunk-layers-1
+--------------
+
+The longer trunk nets leave the clock's layers in global routing, not in
+detailed routing. The block holds M6 to M7 for clock nets, and every trunk net
+is a clock net that reaches no register, so the router gives it that range.
+The global route was run twice more on the tree's database of cluster-grt-5
+(``4_cts.odb``, constraints, layer settings and pin access as in the flow), on
+one thread each: once with the flow's 30 iterations to remove overflow, once
+with none and the congestion allowed. Guide length by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - no overflow iteration
+     - 30 overflow iterations
+   * - ``clk_trunk_0_7_2_net``
+     - M6 264 um
+     - M4 232 um, M6 32 um
+   * - ``clk_trunk_8_15_2_net``
+     - M6 264 um
+     - M4 199 um, M6 65 um
+   * - ``clk_trunk_8_15_1_net``
+     - M6 131 um
+     - M4 99 um, M6 32 um
+   * - ``clk_trunk_0_7_1_net``
+     - M6 133 um
+     - M4 67 um, M6 66 um
+   * - ``clk_trunk_root_net``
+     - M6 265 um, M7 12 um
+     - the same
+
+The first pass, which keeps every net in its range, leaves 6,048 overflows,
+2,838 of them on M6. The iterations that remove them reroute the trunk nets
+through M4 as well, and end with none (27 minutes on one thread). The routed
+database of cluster-eco-8 still has 126 to 233 um of these four nets on M4.
+The tile clock pin buffers and the clock ECO balance what this costs, so the
+tile pins meet their spread (cluster-checks-5). Keeping the trunk on M6 and
+M7 would need room on M6 along its path or the trunk routed ahead of the
+other nets, and either means a new top; it was not tried.

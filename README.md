@@ -126,8 +126,10 @@ Open:
   extra nets a round. Its setup repair removes no buffer
   (`ECO_KEEP_BUFFERS`), the cure for a GRT-0703 stop in the merge of two
   nets' global routes, whose cause was not found either (cluster-eco-7).
-- The routed trunk: cluster-grt-4 found the longer trunk nets partly on M4
-  against the clock layer range; the cause was not found.
+- The routed trunk: the longer trunk nets run partly on M4, outside the clock
+  layer range. The global router's iterations that remove overflow put them
+  there; its first pass kept them on M6 (trunk-layers-1). A trunk kept on M6
+  and M7 needs a new top and was not tried.
 - `make signoff` from a clean checkout has not run from end to end on the
   current flow. Started on an empty folder at commit 82f069c (moved to
   4fd786f before the tile's ECO read the changed file), it rebuilt the tile
