@@ -558,3 +558,9 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - the top's global route again, with its 30 overflow iterations and with none
      - the trunk nets' guides lie on M6 alone after the first pass (6,048 overflows left) and
        partly on M4 after the iterations (232 um of ``clk_trunk_0_7_2_net``, no overflow)
+   * - `make-signoff-1 <make_signoff.rst>`_
+     - 2724211 (begun at 82f069c and 4fd786f)
+     - ``make signoff`` from a clean clone and an empty build folder: both levels to GDS, both
+       sign-off runs, the 12 project scripts
+     - 378 minutes of stages; every database equal to the signed-off one; tile SIGNOFF PASS, top
+       OPEN on the wells item alone, setup +12.4 ps, hold +3.1 ps; all 12 scripts pass

@@ -37,8 +37,10 @@ and 70dbb48). Top figures are from cluster-signoff-7 (the database of the
 fourth ECO round, built at commit 8a1c82d; its record run wrote
 `runs/signoff.csv` in commit 4dc4e08 and its whole run ran at commit 47858cf)
 and the project's scripts on that database (cluster-checks-5). The mutant
-figures of the cluster are from f24e20c. The README's figures were last
-updated after commit 47858cf.
+figures of the cluster are from f24e20c. make-signoff-1 (commit 2724211)
+rebuilt both levels from a clean clone to the same databases and repeated
+both verdicts, the top's setup, hold, IR and mutant figures and every
+script's figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -83,7 +85,10 @@ sign-off run, which leaves only the wells item open (cluster-signoff-7); the
 project's scripts on both routed levels (cluster-checks-5): flat timing at SS
 and FF, the boundary comparison, the clock report at every level and flat,
 the SLVT share, the pin and floorplan checks, the tile cell in the top's GDS,
-the four-state simulation and the scan shift simulations.
+the four-state simulation and the scan shift simulations; and `make signoff`
+from a clean clone, which rebuilt every database of both levels equal to the
+signed-off ones and repeated both sign-off runs and all the scripts with the
+same results (make-signoff-1, commit 2724211).
 
 Open:
 
@@ -130,15 +135,7 @@ Open:
   layer range. The global router's iterations that remove overflow put them
   there; its first pass kept them on M6 (trunk-layers-1). A trunk kept on M6
   and M7 needs a new top and was not tried.
-- `make signoff` from a clean checkout has not run from end to end on the
-  current flow. Started on an empty folder at commit 82f069c (moved to
-  4fd786f before the tile's ECO read the changed file), it rebuilt the tile
-  in 82 minutes to a database equal byte for byte to the one signed off here
-  and its views in 4 more, and the top through global route in 37 minutes;
-  the kernel then stopped the top's detailed route for want of memory while
-  two sign-off runs of this build ran beside it. It did not include the
-  fourth ECO round, which came later.
-  The top's records before cluster-grt-5 stand on databases that are no
+- The top's records before cluster-grt-5 stand on databases that are no
   longer kept.
 
 RTL freeze was declared at commit f24e20c, after the tile's sign-off runs
@@ -172,17 +169,16 @@ of either level runs again only when the content of its inputs, its settings
 in the level's `config.mk` or the tile views that it reads have changed, so a
 kept build folder goes on from the last finished stage. The tile runs on four
 threads and the top on eight, its detailed route and rerouting ECO on twelve;
-a stage repeats exactly only at the same count. It has not yet run from end
-to end (see above). The stage times depend on the machine. On the machine of
-this README's figures, the tile took 79 to 82 minutes from synthesis to its
-views on four threads (tile-rebuild-2 and the run above), the top from
-synthesis through its tree 7 minutes on eight, its global route 31 and its
-detailed route 48 on twelve (cluster-grt-5, cluster-route-4), its first three ECO
-rounds 36, 25 and 35 minutes, and the fourth round with the final stage 6
-(cluster-eco-7, cluster-eco-8). The tile's whole sign-off run took 16 minutes with 4 jobs
-(tile-signoff-6), the top's record run 8 and its whole run 42
-with 8 (cluster-signoff-7), and the scripts 62, 22 of them the top's scan
-simulation (cluster-checks-5). Runs side by side must leave room in memory:
+a stage repeats exactly only at the same count. From a clean clone of commit
+2724211 and an empty build folder it took 378 minutes of stages, 6 hours 18
+minutes, and every database came out equal to the signed-off one
+(make-signoff-1). Its parts were the tile from synthesis to final 82 minutes
+on four threads and its views 4; the top through its tree 7 minutes on
+eight, its global route 30, its detailed route 50 on twelve, its ECO rounds
+35, 25 and 25, and the fourth round with the final stage 6; the tile's
+sign-off run 12 minutes with 4 jobs and the top's 41 with 8; and the
+scripts 62, 19 of them the top's scan simulation. The stage times depend on
+the machine. Runs side by side must leave room in memory:
 the top's detailed route peaks near 20 GB, and the kernel stopped one that
 ran beside two of the top's sign-off runs on this 47 GB machine.
 `build/signoff/history.tsv` keeps each step's time across
