@@ -95,7 +95,8 @@ Open:
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
-  cluster-signoff-5 and in cluster-signoff-7 (signoff 1.6d) and is unchanged. The own check
+  cluster-signoff-5, in cluster-signoff-7 and in make-signoff-1 (signoff
+  1.6d) and is unchanged. The own check
   `scripts/layout/tile_in_top.py` stands in and finds the tile cell in the
   top's GDS equal to the tile's signed-off GDS on every layer, 16 copies
   placed (cluster-checks-5).
@@ -172,17 +173,16 @@ threads and the top on eight, its detailed route and rerouting ECO on twelve;
 a stage repeats exactly only at the same count. From a clean clone of commit
 2724211 and an empty build folder it took 378 minutes of stages, 6 hours 18
 minutes, and every database came out equal to the signed-off one
-(make-signoff-1). Its parts were the tile from synthesis to final 82 minutes
-on four threads and its views 4; the top through its tree 7 minutes on
-eight, its global route 30, its detailed route 50 on twelve, its ECO rounds
-35, 25 and 25, and the fourth round with the final stage 6; the tile's
-sign-off run 12 minutes with 4 jobs and the top's 41 with 8; and the
-scripts 62, 19 of them the top's scan simulation. The stage times depend on
-the machine. Runs side by side must leave room in memory:
-the top's detailed route peaks near 20 GB, and the kernel stopped one that
-ran beside two of the top's sign-off runs on this 47 GB machine.
-`build/signoff/history.tsv` keeps each step's time across
-runs. `SIGNOFF_LEVELS=gsa_cluster make signoff` signs off the top alone and
+(make-signoff-1). The tile took 82 minutes from synthesis to final on four
+threads and 4 more for its views. The top took 7 minutes through its tree on
+eight threads, 30 for its global route, 50 for its detailed route on twelve,
+35, 25 and 25 for its first three ECO rounds, and 6 for the fourth round with
+the final stage. The tile's sign-off run took 12 minutes with 4 jobs, the
+top's 41 with 8, and the scripts 62, 19 of them the top's scan simulation.
+The stage times depend on the machine. Runs side by side must leave room in
+memory: the top's detailed route peaks near 20 GB, and the kernel stopped
+one that ran beside two of the top's sign-off runs on this 47 GB machine.
+`build/signoff/history.tsv` keeps each step's time across runs. `SIGNOFF_LEVELS=gsa_cluster make signoff` signs off the top alone and
 keeps the tile's run folder, which the top's run reads; the tile's run must
 then be one on the same tile GDS and RTL.
 
