@@ -569,9 +569,13 @@ The first row reproduces sign-off's figure and endpoint. The third gives the
 ``scan_in_buffer_0`` and ``scan_in_buffer_4``, from LVT to RVT, on scan input
 paths that sign-off reads 22 ps clear. They cost no setup and are kept. The
 rerouting ECO (``eco_route.tcl``) reads its parasitics first and chooses as
-sign-off does. Reading the parasitics first in the other two scripts changes
-the first ECO round's result, so it waits for a rebuild with a whole sign-off
-run and stays open.
+sign-off does. Reading the parasitics first in the other two scripts was
+tried on a copy of the clean build of make-signoff-1, outside the repository.
+The first round's databases came out equal byte for byte, so the second and
+third rounds did not run again, and the fourth round read hold +1.1 ps with
+its 2 ps margin, as sign-off, and made only its five setup swaps. The change
+leaves the two scan input buffers as they were and so changes the signed-off
+database. It waits for a whole sign-off run on that database and stays open.
 
 trunk-layers-1
 --------------

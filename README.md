@@ -119,9 +119,11 @@ Open:
   because its swap script, like the first round's clock script, reads the
   constraints before the parasitics and so takes the port budgets from
   another register than sign-off does; the difference lies on the scan
-  inputs, 22 ps there (hold-reference-1). Reading the parasitics first
-  changes the first round's result and waits for a rebuild. The tile's 2 ps
-  (eco-hold-2) was not traced.
+  inputs, 22 ps there (hold-reference-1). Tried on a copy of the build,
+  reading the parasitics first left the first three rounds unchanged and
+  took the fourth round's two hold swaps away. It changes the signed-off
+  database and waits for a whole sign-off run. The tile's 2 ps (eco-hold-2)
+  was not traced.
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
