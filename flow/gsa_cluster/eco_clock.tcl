@@ -13,7 +13,8 @@ set ::env(SIGNOFF_MODE) func
 sta::clear_sta
 # the input delays that the loaded SDC gave a reference pin went with the rest
 set ::clock_arrival::referenced {}
-read_sdc $::env(CLUSTER_SDC)
+# parasitics ahead of the constraints, which take the port budgets' register from
+# the extracted clock latencies, as sign-off does
 if {$routed} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
@@ -21,6 +22,7 @@ if {$routed} {
 } else {
   estimate_parasitics -global_routing
 }
+read_sdc $::env(CLUSTER_SDC)
 
 set block [ord::get_db_block]
 set flavours {R L SL}

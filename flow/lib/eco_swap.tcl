@@ -15,7 +15,8 @@ sta::clear_sta
 if {[namespace exists ::clock_arrival]} {
   set ::clock_arrival::referenced {}
 }
-read_sdc $sdc
+# parasitics ahead of the constraints, which take the port budgets' register from
+# the extracted clock latencies, as sign-off does
 if {$routed} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
@@ -23,6 +24,7 @@ if {$routed} {
 } else {
   estimate_parasitics -global_routing
 }
+read_sdc $sdc
 
 set flavours {R L SL}
 set swaps 0
