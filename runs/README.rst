@@ -558,6 +558,11 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - the top's global route again, with its 30 overflow iterations and with none
      - the trunk nets' guides lie on M6 alone after the first pass (6,048 overflows left) and
        partly on M4 after the iterations (232 um of ``clk_trunk_0_7_2_net``, no overflow)
+   * - `eco-hold-3 <tile_signoff.rst>`_
+     - 1b1a5b2 (signed-off tile, run folder of tile-signoff-6)
+     - OpenSTA on the tile's ECO views, rerun to its hold repair, and on the routed tile
+     - sign-off's worst hold endpoint read +5.40 ps before the route and +2.91 ps after it; its
+       leaf clock net, routed again for lying over changed cells, reached the flop 1.7 ps later
    * - `make-signoff-1 <make_signoff.rst>`_
      - 2724211 (begun at 82f069c and 4fd786f)
      - ``make signoff`` from a clean clone and an empty build folder: both levels to GDS, both

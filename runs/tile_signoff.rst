@@ -336,6 +336,72 @@ of hold between them was not traced in this run. At the top, where the
 repair left a register's output net on a 6.5 fF estimate against 3.6 fF
 routed (cluster-eco-5), the round is meant to find such a net before routing.
 
+eco-hold-3
+----------
+
+The 2 ps between eco-hold-2's figure and sign-off's were traced with OpenSTA
+on the tile's databases (short scripts outside the repository). The tile's ECO
+script was run again from the same routed database (``5_3_fillcell.odb`` of
+the signed-off tile, commit 1b1a5b2 with ``ECO_HOLD_ROUNDS=3``, in a work
+folder of its own) with report lines added after its hold repair and after
+the first merged read, and stopped there; the signed-off database was timed
+with sign-off's parasitics of tile-signoff-6. Both the ECO's views hold the
+flow's constraints without a mode (scan enable free) and SS and FF together;
+sign-off holds function mode at FF alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst hold at FF
+     - ``halo_east_in[27]`` to ``u_east.halo[27]`` (sign-off's worst)
+   * - the repair's own timing, before routing
+     - +3.00 ps, ``cfg_addr[2]`` to ``g_lane[1].u_generator.state[2]``
+     - +5.40 ps
+   * - merged view of round 0 (eco-hold-2)
+     - +4.96 ps, the same endpoint
+     - +5.40 ps
+   * - routed database, sign-off's parasitics, SS and FF, no mode
+     - +2.73 ps, ``scan_en`` to ``u_accumulate.members[42]`` (SE)
+     - +2.75 ps
+   * - routed database, sign-off's parasitics, FF alone, function mode
+     - +2.91 ps, as sign-off
+     - +2.91 ps
+
+The ECO's own worst endpoint reads +10.37 ps once routed, and sign-off's worst
+endpoint read +5.40 ps in both of the ECO's views, above the 5 ps margin. That path
+lost its slack in the route, on the capture side: its leaf clock net
+``clknet_leaf_8_clk_regs`` has the same pins before and after the ECO, but the
+ECO routed it again because its wires lie over new or resized cells (the rule
+for M2 wires and V1 and V2 vias over changed cells in ``eco_route.tcl``). Its
+M4 grew from 0.7 um to 7.3 um, its M2 fell from 19.5 um to 13.0 um and its vias
+rose from 83 to 91. Both of the ECO's views timed the net on its earlier
+wires, since the rule chooses the nets after the repair:
+
+.. code-block:: text
+
+                                   before the route   routed
+   wire to u_east.halo[27]/CLK      3.02 ps            4.86 ps
+   clock at the flop, slew          17.9 ps            21.1 ps
+   capture clock at the flop       124.20 ps          125.92 ps
+   library hold time                 6.64 ps            8.00 ps
+   port budgets' register          121.41 ps          121.88 ps   (two corners)
+   data path                        64.84 ps           64.79 ps
+   slack                            +5.40 ps           +2.75 ps
+
+Of the tile's 386 clock nets, 58 changed their wires in the ECO, all of them
+leaf nets; no clock net changed its pins or its sinks' places. The merged view's 2 ps over the repair's own
+timing lie on its own worst path, in nets that the repair had tried and put
+back (``input11`` from 6.99 to 7.77 fF, ``_43717_`` from 10.41 to 11.05 fF),
+which the repair times on estimates and the merged view on their wires.
+
+The tile was not rebuilt for this: its +2.9 ps stand at sign-off, and a
+changed tile needs new views and a new top. The top's rerouting rounds follow
+the same rule; its fourth round (threshold swaps, no routing) times the third
+round's routed and extracted result, and its figure matched sign-off's
+(hold-reference-1). A cure would time the rerouted clock nets after the
+route, as that round does, or choose those nets before the repair.
+
 tile-signoff-6
 --------------
 

@@ -109,7 +109,7 @@ Open:
   deselects, as the tile's own equiv and rtl show with its `scan_in` listed
   as inserted; the top's comparison does not check this for itself.
 - Hold margins are thin: +3.1 ps at FF at sign-off on the top and +2.9 ps on
-  the tile, against a flow margin of 10 ps. Each ECO round's hold repair times
+  the tile, against flow margins of 10 ps at the top and 5 ps at the tile. Each ECO round's hold repair times
   its own changes on placement estimates; with `ECO_HOLD_ROUNDS` the round
   puts every unchanged net back on its extracted wires and repairs again,
   which found the repair 19 to 32 ps off in each round (cluster-eco-6,
@@ -122,8 +122,13 @@ Open:
   inputs, 22 ps there (hold-reference-1). Tried on a copy of the build,
   reading the parasitics first left the first three rounds unchanged and
   took the fourth round's two hold swaps away. It changes the signed-off
-  database and waits for a whole sign-off run. The tile's 2 ps (eco-hold-2)
-  was not traced.
+  database and waits for a whole sign-off run. At the tile, sign-off's worst
+  hold endpoint read +5.4 ps in the ECO's own timing and +2.9 ps once routed:
+  the ECO routes again every net whose wires lie over changed cells, clock
+  leaves among them (58 of 386 at the tile), after its last timing, and the
+  leaf that clocks that endpoint reached the flop 1.7 ps later and with
+  3.2 ps more slew (eco-hold-3). Rerouted clock nets are not timed again at
+  the tile; at the top the fourth round times them.
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
