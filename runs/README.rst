@@ -461,6 +461,27 @@ something is linked from the first column.
      - 
      - pass
      - 4,718.2 um2 of top cells
+   * - `cluster-eco-9 <cluster_route.rst>`_
+     - 410af4b
+     - top, first and fourth ECO rounds again with the parasitics read before the constraints
+       (second and third rounds' inputs unchanged), GDS
+     - +12.4 (own extraction less the margin)
+     - 
+     - +3.1 (own extraction less the margin)
+     - 
+     - 0 markers after the first round's reroute
+     - first round byte-identical to make-signoff-1's; 5 swaps, two scan input buffers stay LVT;
+       42 minutes with the final stage
+   * - `cluster-signoff-8 <cluster_signoff.rst>`_
+     - 975501c, database of 410af4b
+     - top, eighth whole sign-off run: OPEN, 29 passed, lvs wells open ('tool:'), every figure as
+       cluster-signoff-7
+     - +12.4
+     - 0
+     - +3.1 (FF)
+     - 
+     - pass
+     - 4,718.2 um2 of top cells
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -546,6 +567,10 @@ Function runs of the sign-off command (``--only``) have a table of their own.
        pins, floorplan, tile cell in the top's GDS, four-state and scan simulations
      - all 12 pass in 62 minutes: flat SS setup +9.4 ps, hold +20.2 ps; FF hold +3.1 ps; boundary
        within 4.3 ps; flat skew 86.3 ps and insertion 515.3 ps at SS; tile pins 14.3 ps apart
+   * - `cluster-checks-6 <cluster_signoff.rst>`_
+     - 975501c (run folders of cluster-signoff-8 and tile-signoff-6)
+     - project scripts on the database of cluster-eco-9, as in cluster-checks-5
+     - all 12 pass in 50 minutes with every figure of cluster-checks-5
    * - `hold-reference-1 <cluster_route.rst>`_
      - 2724211 (run folder of cluster-signoff-7)
      - OpenSTA on the signed-off top in function mode, at FF and at SS and FF together, with the

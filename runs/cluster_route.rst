@@ -575,7 +575,8 @@ The first round's databases came out equal byte for byte, so the second and
 third rounds did not run again, and the fourth round read hold +1.1 ps with
 its 2 ps margin, as sign-off, and made only its five setup swaps. The change
 leaves the two scan input buffers as they were and so changes the signed-off
-database. It waits for a whole sign-off run on that database and stays open.
+database. It landed in commit 410af4b and was built and signed off in
+cluster-eco-9 and cluster-signoff-8.
 
 trunk-layers-1
 --------------
@@ -618,3 +619,34 @@ The tile clock pin buffers and the clock ECO balance what this costs, so the
 tile pins meet their spread (cluster-checks-5). Keeping the trunk on M6 and
 M7 would need room on M6 along its path or the trunk routed ahead of the
 other nets, and either means a new top; it was not tried.
+
+cluster-eco-9
+-------------
+
+The read-order change of hold-reference-1 (commit 410af4b: ``eco_clock.tcl``
+and ``eco_swap.tcl`` read the extracted parasitics before the constraints),
+built in the kept build folder of main with ``make final-cluster``. The
+content stamps ran the first ECO round again, since its scripts had changed,
+then the fourth round and the final stage; the second and third rounds did
+not run, because their inputs came out byte-identical. The first round took 36
+minutes on eight threads (its detailed route on twelve), the fourth round 1
+minute and the final stage 5. The first round's clock, swap and rerouted
+databases equal byte for byte those that make-signoff-1 built before the
+change, and the fourth round's database equals that of the same change tried
+on a copy of that build. The
+fourth round read, with its margins of 10 ps on setup and 2 ps on hold:
+
+.. code-block:: text
+
+   eco swap before: setup -17.2 ps at SS, hold 1.1 ps at FF, 0 swaps
+   eco swap after slew: setup -17.2 ps at SS, hold 1.1 ps at FF, 0 swaps
+   eco swap after setup: setup 2.4 ps at SS, hold 1.1 ps at FF, 5 swaps
+   eco swap after: setup 2.4 ps at SS, hold 1.1 ps at FF, 5 swaps
+
+Less the margins that is setup +12.4 ps and hold +3.1 ps, sign-off's figures
+(cluster-signoff-8), where cluster-eco-8 had read hold -3.0 ps before its
+swaps. Against the database of cluster-eco-8, only two cells differ:
+``scan_in_buffer_0`` and ``scan_in_buffer_4`` stay ``BUFx2_ASAP7_75t_L``,
+which that round had swapped to ``BUFx2_ASAP7_75t_R``. Every wire is the same.
+The layout picture ``runs/images/cluster_routed.png`` is this database's.
+

@@ -550,3 +550,71 @@ The run took 42 minutes on 8 jobs. With the four state registers matched
 again, rtl's register item passes, which supports the reading above that the
 rewired inputs had caused it. The wells item is unchanged, and its pending
 row now names this run.
+
+cluster-signoff-8
+-----------------
+
+``SIGNOFF_LEVELS=gsa_cluster SIGNOFF_TILE_RUN=build/signoff/tile6 make
+signoff-checks`` (commit 975501c) on the database of cluster-eco-9, with the
+tile's run folder of tile-signoff-6. The whole sign-off run took 37 minutes on
+8 jobs and ends as cluster-signoff-7 did:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 72 s
+         note: compared only with scan_en = 0, u_tile[0]/scan_in = 0
+   PASS  slack        42 of 42 items passed, 74 s
+   PASS  clocks       16 of 16 items passed, 170 s
+   PASS  ir           2 of 2 items passed, 428 s
+   OPEN  lvs          6 of 7 items passed, 519 s
+         fail wells: 3088 n-wells reach no tap (fill every row) ... [open: tool: ...]
+   PASS  rtl          7 of 7 items passed, 1050 s
+   PASS  mutants      2 of 2 items passed, 1457 s
+   PASS  drc          3 of 3 items passed, 2215 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: cell_area_um2=4718.2 wire_length_um=5.8203e+05 power_mw=222.26 setup_slack_ns=0.012366
+            hold_slack_ns=0.003091 timed_endpoints=40904
+   SIGNOFF OPEN gsa_cluster (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna,
+                rebuilt, faults
+
+Every figure equals cluster-signoff-7's: setup +12.4 ps at SS
+(``g_pair[7].u_row_stage/bus_data_out[1]`` to ``u_tile[15]/cfg_data[1]``),
+hold +3.1 ps at FF on the same SRAM chip enable, IR drop 1.04% (VDD) and
+1.19% (VSS), port skew 24.2 ps for ``clk`` at SS, mutants 29 of 30 and 19 of
+20. The two scan input buffers that the change left in LVT lie on paths that
+neither figure reads: OpenSTA on this run's database and FF parasitics, in
+function mode at FF alone with the parasitics read first (a short script
+outside the repository), reads ``scan_in[0]`` to ``u_readout.push_data[5]``
+(SI) at +19.0 ps through ``scan_in_buffer_0``, where hold-reference-1 read
++22.5 ps with that buffer in RVT, and the worst hold at +3.09 ps on the SRAM
+chip enable, as sign-off. The wells item was tried again with the run and is
+unchanged with signoff 1.6d; its pending row now names this run.
+
+cluster-checks-6
+----------------
+
+The scripts of the same ``make signoff-checks`` (commit 975501c) on the
+database of cluster-eco-9, with the run folders of cluster-signoff-8 and
+tile-signoff-6. Every step passed, in 50 minutes:
+
+.. code-block:: text
+
+   flat-ss     PASS   4.3  flat timing at SS: setup WNS 9.4 ps, hold WNS 20.2 ps
+   flat-ff     PASS   4.6  flat timing at FF: setup WNS 411.5 ps, hold WNS 3.1 ps
+   boundary    PASS  13.0  51136 boundary slacks agree, worst 4.3 ps (SS hold u_tile[0]/cpl_beta[1]), limit 30 ps
+   clocks      PASS   6.2  clock targets met at every level and corner
+   slvt-tile   PASS   0.0  SLVT 1.47% of 27911 cells in gsa_tile, limit 28%
+   slvt-cluster PASS  0.0  SLVT 1.45% of 479036 cells in gsa_cluster, limit 28%
+   pins-tile   PASS   0.0  all checks passed on the tile's 6_final.odb
+   floorplan-check-cluster PASS 0.1  all checks passed on the top's 6_final.odb
+   tile-in-top PASS   1.1  gsa_tile in the top's 6_final.gds equals the tile's 6_final.gds on every layer
+   xcheck-cluster PASS 1.9 676 clk and 338 host_clk samples, 48 commands, 55 response words
+   scan-tile   PASS   0.2  8 chains, 2762 flops, 642 cycles, every scan flop of gsa_tile on a chain
+   scan-cluster PASS 18.2  9 chains, 49741 flops, 6447 cycles, every scan flop of gsa_cluster on a chain
+
+Every figure equals cluster-checks-5's, the clock report's rows at SS among
+them (top registers 429.1 to 496.1 ps, tile clock pins 291.3 to 305.6 ps, flat
+insertion 515.3 ps and skew 86.3 ps). The summary counts 1 of 13 steps as
+failed: the sign-off step, whose verdict is OPEN and not PASS.
+

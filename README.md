@@ -11,7 +11,7 @@ interface*, both under `doc/`.
 
 ![Tile after routing, as signed off in run tile-signoff-4](runs/images/tile_routed.png)
 
-![Top after routing and four ECO rounds, run cluster-eco-8, as signed off in cluster-signoff-7](runs/images/cluster_routed.png)
+![Top after routing and four ECO rounds, run cluster-eco-9, as signed off in cluster-signoff-8](runs/images/cluster_routed.png)
 
 **The tile is signed off; the top passes every check but one n-well item
 that the command cannot judge inside a hardened block.** The tile's whole
@@ -21,11 +21,11 @@ on the tile's views with its scan chains stitched through the top's own
 flops at both ends of the row, routed, and taken through four ECO rounds on
 its routed database: a clock edit with hold repair, leaf splits, later clock
 branches for the early top registers, and threshold swaps for setup
-(cluster-eco-6 to cluster-eco-8). Its whole sign-off run on that database
-(cluster-signoff-7, commit 47858cf) ends in SIGNOFF OPEN: every check passes,
+(cluster-eco-6 to cluster-eco-9). Its whole sign-off run on that database
+(cluster-signoff-8, commit 975501c) ends in SIGNOFF OPEN: every check passes,
 setup at +12.4 ps and hold at +3.1 ps among them, and the wells item stays
 open in `signoff/pending` with a reason that starts with 'tool:'. The
-project's own checks on it (cluster-checks-5) pass, flat timing and the flat
+project's own checks on it (cluster-checks-6) pass, flat timing and the flat
 clock skew among them. The RTL is frozen at commit f24e20c.
 
 ## Targets and results
@@ -33,40 +33,42 @@ clock skew among them. The RTL is frozen at commit f24e20c.
 Figures come from the runs named, which `runs/` records with the commit of
 each. Tile figures are from tile-signoff-4 (commit b96e210), which
 tile-signoff-5 and tile-signoff-6 repeated on rebuilt tiles (commits fa1bc6f
-and 70dbb48). Top figures are from cluster-signoff-7 (the database of the
-fourth ECO round, built at commit 8a1c82d; its record run wrote
-`runs/signoff.csv` in commit 4dc4e08 and its whole run ran at commit 47858cf)
-and the project's scripts on that database (cluster-checks-5). The mutant
-figures of the cluster are from f24e20c. make-signoff-1 (commit 2724211)
-rebuilt both levels from a clean clone to the same databases and repeated
-both verdicts, the top's setup, hold, IR and mutant figures and every
-script's figure.
+and 70dbb48). Top figures are from cluster-signoff-8 (the database of
+cluster-eco-9, built at commit 410af4b; its whole run ran at commit 975501c)
+and the project's scripts on that database (cluster-checks-6), which repeated
+every figure of cluster-signoff-7 and cluster-checks-5 on the database before
+(built at 8a1c82d, record run of `runs/signoff.csv` at 4dc4e08). The two
+databases differ in two scan input buffers (cluster-eco-9). The mutant figures
+of the cluster are from f24e20c. make-signoff-1 (commit 2724211) rebuilt both
+levels from a clean clone to the databases of tile-signoff-6 and
+cluster-signoff-7 and repeated both verdicts, the top's setup, hold, IR and
+mutant figures and every script's figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks (27 in tile-signoff-6) | tile-signoff-4, tile-signoff-6 |
-| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks, equiv, rtl and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-7 |
+| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks, equiv, rtl and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-8 |
 | core clock at SS, tile | 1.0 GHz | met, setup +2.9 ps | tile-signoff-4 |
 | hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
-| core clock at SS, top | 1.0 GHz | met, setup +12.4 ps, `g_pair[7].u_row_stage/bus_data_out[1]` to `u_tile[15]/cfg_data[1]` | cluster-signoff-7 |
-| hold at FF, top | 0 | met, +3.1 ps, an SRAM chip enable of row pair 0 (`g_ram[0].u_ram.u_ram/ce_in` of column 1) | cluster-signoff-7 |
-| flat timing, SS and FF | met | SS: setup +9.4 ps (top to tile 15), hold +20.2 ps; FF: setup +411.5 ps, hold +3.1 ps | cluster-checks-5 |
+| core clock at SS, top | 1.0 GHz | met, setup +12.4 ps, `g_pair[7].u_row_stage/bus_data_out[1]` to `u_tile[15]/cfg_data[1]` | cluster-signoff-8 |
+| hold at FF, top | 0 | met, +3.1 ps, an SRAM chip enable of row pair 0 (`g_ram[0].u_ram.u_ram/ce_in` of column 1) | cluster-signoff-8 |
+| flat timing, SS and FF | met | SS: setup +9.4 ps (top to tile 15), hold +20.2 ps; FF: setup +411.5 ps, hold +3.1 ps | cluster-checks-6 |
 | sweep, sustained workload at degree 8 | 160 cycles | 156 cycles | tile-signoff-4 |
-| east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-5 |
-| top timing on tile models against flat | 30 ps | met, all 51,136 boundary slacks within 4.3 ps at SS and FF, both forms counting the port budgets from one register of the top's own; seen to fail at 63.1 ps on a view with one arc 60 ps slower | cluster-checks-5, hierarchy-4 |
+| east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-6 |
+| top timing on tile models against flat | 30 ps | met, all 51,136 boundary slacks within 4.3 ps at SS and FF, both forms counting the port budgets from one register of the top's own; seen to fail at 63.1 ps on a view with one arc 60 ps slower | cluster-checks-6, hierarchy-4 |
 | tile utilization | 60% | 59.4%, 3,629.1 um2 of cells in a 6,169 um2 core | tile-signoff-4 |
 | tile cells | about 24,000 | 26,598 synthesized, 27,911 placed | tile-signoff-4 |
 | channel between tiles | 10 um | 4.59 um | cluster-place-2 |
-| tile clock insertion, skew at SS | 350 ps, 80 ps | 210.8 ps at the registers' mean (235.6 ps at the latest), skew 60.0 ps | tile-signoff-4, cluster-checks-5 |
-| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | met: 291.3 to 305.6 ps, spread 14.3 ps at SS (16.9 ps at FF) | cluster-checks-5 |
-| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | met: 515.3 ps, skew 86.3 ps (top registers from 429.1 ps, tile registers to 515.3 ps); at FF 363.3 ps and 87.0 ps | cluster-checks-5 |
-| SLVT share | 28% | tile 1.47%, top with tiles 1.45% | cluster-checks-5 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.04% (VDD), 1.19% (VSS) at the bumps | tile-signoff-4, cluster-signoff-7 |
+| tile clock insertion, skew at SS | 350 ps, 80 ps | 210.8 ps at the registers' mean (235.6 ps at the latest), skew 60.0 ps | tile-signoff-4, cluster-checks-6 |
+| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | met: 291.3 to 305.6 ps, spread 14.3 ps at SS (16.9 ps at FF) | cluster-checks-6 |
+| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | met: 515.3 ps, skew 86.3 ps (top registers from 429.1 ps, tile registers to 515.3 ps); at FF 363.3 ps and 87.0 ps | cluster-checks-6 |
+| SLVT share | 28% | tile 1.47%, top with tiles 1.45% | cluster-checks-6 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.04% (VDD), 1.19% (VSS) at the bumps | tile-signoff-4, cluster-signoff-8 |
 | coverage, tile | 90% lines and branches | 99.3% and 99.2% by the tile's own bench | tile-signoff-4 |
 | mutants caught, tile | 26 of 30, 14 of 20 | 93.3% of all and 100% of control mutants | tile-signoff-4 |
-| mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2, cluster-signoff-7 |
-| four-state reset simulation, final netlists | no unknown control output | passes | cluster-checks-5 |
-| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: 9 chains, 49,741 flops, the final netlists of the top and all sixteen tiles, 6,447 cycles at 100 MHz in 22 minutes | cluster-checks-5 |
+| mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2, cluster-signoff-8 |
+| four-state reset simulation, final netlists | no unknown control output | passes | cluster-checks-6 |
+| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: 9 chains, 49,741 flops, the final netlists of the top and all sixteen tiles, 6,447 cycles at 100 MHz in 22 minutes | cluster-checks-6 |
 
 ## What is closed and what is open
 
@@ -81,25 +83,26 @@ chains stitched through the top's own flops on both sides of the row, and
 four ECO rounds on the routed database (a clock edit, hold repair and a
 rerouting ECO that ends with no marker; leaf splits; later clock branches
 for the early top registers; threshold swaps for setup); the top's whole
-sign-off run, which leaves only the wells item open (cluster-signoff-7); the
-project's scripts on both routed levels (cluster-checks-5): flat timing at SS
+sign-off run, which leaves only the wells item open (cluster-signoff-8); the
+project's scripts on both routed levels (cluster-checks-6): flat timing at SS
 and FF, the boundary comparison, the clock report at every level and flat,
 the SLVT share, the pin and floorplan checks, the tile cell in the top's GDS,
 the four-state simulation and the scan shift simulations; and `make signoff`
 from a clean clone, which rebuilt every database of both levels equal to the
-signed-off ones and repeated both sign-off runs and all the scripts with the
-same results (make-signoff-1, commit 2724211).
+ones then signed off (tile-signoff-6, cluster-signoff-7) and repeated both
+sign-off runs and all the scripts with the same results (make-signoff-1,
+commit 2724211).
 
 Open:
 
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
-  cluster-signoff-5, in cluster-signoff-7 and in make-signoff-1 (signoff
-  1.6d) and is unchanged. The own check
+  cluster-signoff-5, in cluster-signoff-7, in make-signoff-1 and in
+  cluster-signoff-8 (signoff 1.6d) and is unchanged. The own check
   `scripts/layout/tile_in_top.py` stands in and finds the tile cell in the
   top's GDS equal to the tile's signed-off GDS on every layer, 16 copies
-  placed (cluster-checks-5).
+  placed (cluster-checks-6).
 - The top's functional comparison holds tile 0's eight scan inputs at 0.
   The stitching now feeds them from the last west flop of each chain, where
   the RTL feeds them from the scan ports, and the command's list of inserted
@@ -116,13 +119,14 @@ Open:
   cluster-eco-7), but the repair cannot reach its margin on that view:
   further passes report +10 ps by their own timing without changing a cell.
   The fourth round read hold 6 ps worse than sign-off on the same database
-  because its swap script, like the first round's clock script, reads the
-  constraints before the parasitics and so takes the port budgets from
-  another register than sign-off does; the difference lies on the scan
-  inputs, 22 ps there (hold-reference-1). Tried on a copy of the build,
-  reading the parasitics first left the first three rounds unchanged and
-  took the fourth round's two hold swaps away. It changes the signed-off
-  database and waits for a whole sign-off run. At the tile, sign-off's worst
+  because its swap script, like the first round's clock script, read the
+  constraints before the parasitics and so took the port budgets from
+  another register than sign-off does; the difference lay on the scan
+  inputs, 22 ps there (hold-reference-1). Both scripts now read the
+  parasitics first (commit 410af4b): the first three rounds came out
+  unchanged, the fourth read hold as sign-off and made none of its two hold
+  swaps, and sign-off repeated every figure (cluster-eco-9,
+  cluster-signoff-8). At the tile, sign-off's worst
   hold endpoint read +5.4 ps in the ECO's own timing and +2.9 ps once routed:
   the ECO routes again every net whose wires lie over changed cells, clock
   leaves among them (58 of 386 at the tile), after its last timing, and the
@@ -143,6 +147,11 @@ Open:
   layer range. The global router's iterations that remove overflow put them
   there; its first pass kept them on M6 (trunk-layers-1). A trunk kept on M6
   and M7 needs a new top and was not tried.
+- `make signoff` from a clean clone has not run on the present flow. The
+  top's present database (commit 410af4b) was built in a kept build folder,
+  whose content stamps ran the first and fourth ECO rounds and the final
+  stage again (cluster-eco-9); the other stages' inputs are those of
+  make-signoff-1.
 - The top's records before cluster-grt-5 stand on databases that are no
   longer kept.
 
@@ -179,8 +188,9 @@ kept build folder goes on from the last finished stage. The tile runs on four
 threads and the top on eight, its detailed route and rerouting ECO on twelve;
 a stage repeats exactly only at the same count. From a clean clone of commit
 2724211 and an empty build folder it took 378 minutes of stages, 6 hours 18
-minutes, and every database came out equal to the signed-off one
-(make-signoff-1). The tile took 82 minutes from synthesis to final on four
+minutes, and every database came out equal to the one then signed off
+(make-signoff-1); the present flow changes the first and fourth ECO rounds'
+scripts, which took 36 and 1 minutes in cluster-eco-9. The tile took 82 minutes from synthesis to final on four
 threads and 4 more for its views. The top took 7 minutes through its tree on
 eight threads, 30 for its global route, 50 for its detailed route on twelve,
 35, 25 and 25 for its first three ECO rounds, and 6 for the fourth round with
