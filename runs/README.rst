@@ -588,6 +588,12 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - OpenSTA on the tile's ECO views, rerun to its hold repair, and on the routed tile
      - sign-off's worst hold endpoint read +5.40 ps before the route and +2.91 ps after it; its
        leaf clock net, routed again for lying over changed cells, reached the flop 1.7 ps later
+   * - `eco-hold-4 <tile_signoff.rst>`_
+     - ba56bbf (routed database of the signed-off tile)
+     - the tile's ECO again with clock nets left out of the rerouting rule for wires over changed
+       cells; OpenSTA at FF and SS on its extraction
+     - no marker, no clock wire changed; hold +3.67 ps (a halo output), the halo input +5.70 ps,
+       setup +3.65 ps; not signed off, flow unchanged
    * - `make-signoff-1 <make_signoff.rst>`_
      - 2724211 (begun at 82f069c and 4fd786f)
      - ``make signoff`` from a clean clone and an empty build folder: both levels to GDS, both

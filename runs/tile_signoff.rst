@@ -402,6 +402,44 @@ round's routed and extracted result, and its figure matched sign-off's
 (hold-reference-1). A cure would time the rerouted clock nets after the
 route, as that round does, or choose those nets before the repair.
 
+eco-hold-4
+----------
+
+A trial of the cure, outside the repository: the tile's ECO run again from
+the same routed database (commit ba56bbf's ``eco_route.tcl``, four threads,
+in a work folder of its own), with one line added that leaves every clock
+net out of the rule for wires over changed cells. The repair is unchanged (the
+same figures as the tile's own ECO: setup +5.28 ps, hold +2.99 ps by its own
+timing). The route then took 927 nets in place of 985, the 58 clock leaves
+fewer, and ended with no marker (3,766 markers after the first pass, as
+against 4,042); no clock net changed its wires. The result was extracted
+with sign-off's rules and via resistances and timed in OpenSTA in function
+mode, FF alone for hold and SS alone for setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - worst hold at FF
+     - ``u_east.halo[27]``
+     - worst setup at SS
+   * - signed-off tile (tile-signoff-6)
+     - +2.91 ps, ``halo_east_in[27]`` to ``u_east.halo[27]``
+     - +2.91 ps
+     - +2.90 ps
+   * - trial, clock nets keep their wires
+     - +3.67 ps, output ``halo_west_out[110]``
+     - +5.70 ps
+     - +3.65 ps, ``g_lane[2].u_generator.threshold[3]``
+
+The halo input gains 2.8 ps, and the worst hold moves to a halo output, which
+the repair's own timing had at +5.19 ps and which its changed nets, routed
+after that timing, take to +3.67 ps. Keeping the clock wires therefore buys
+0.8 ps at the tile, and the rest of the gap lies in the routes of changed
+nets, which only a timing after the route sees. The trial's database was not
+signed off, its drc and the other modes were not run, and the flow is
+unchanged: the change would rebuild the tile and so the top.
+
 tile-signoff-6
 --------------
 

@@ -132,7 +132,10 @@ Open:
   leaves among them (58 of 386 at the tile), after its last timing, and the
   leaf that clocks that endpoint reached the flop 1.7 ps later and with
   3.2 ps more slew (eco-hold-3). Rerouted clock nets are not timed again at
-  the tile; at the top the fourth round times them.
+  the tile; at the top the fourth round times them. A trial that kept every
+  clock net's wires routed clean and read hold +3.67 ps at the tile, the rest
+  of the gap lying in the routes of changed nets (eco-hold-4); it would
+  rebuild the tile and the top and is not in the flow.
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
