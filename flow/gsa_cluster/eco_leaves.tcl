@@ -12,6 +12,9 @@
 # the driver moves to a copy of the driver placed at its centre. Macro clock pins stay on
 # the driver, with the registers of the same leaf that launch into them.
 
+source [file dirname [info script]]/../lib/eco_splice.tcl
+source [file dirname [info script]]/eco_split.tcl
+
 # tile clock pins at SS (max) and FF (min), as the tree reaches them
 proc leaf_tile_arrivals {} {
   set times {}
@@ -53,11 +56,6 @@ proc leaf_slews {} {
   return $found
 }
 
-proc leaf_centre {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Splits the sink positions 'values' (one axis) at the widest gap between sorted
 # neighbours and returns the indices of the two groups, lower first.
 proc leaf_cut {values} {
@@ -78,7 +76,6 @@ leaf_report_tiles "on the first round's routed wires"
 
 set leaf_changed {}
 set leaf_splits 0
-set block [ord::get_db_block]
 dict for {name worst} [leaf_slews] {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -96,36 +93,14 @@ dict for {name worst} [leaf_slews] {
     puts [format "eco leaves: %s at %.1f ps has fewer than two sinks to share, left as is" $name $worst]
     continue
   }
-  set places [lmap pin $movable { leaf_centre $pin }]
-  set xs [lmap place $places { lindex $place 0 }]
-  set ys [lmap place $places { lindex $place 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set places [lmap pin $movable { eco_pin_centre $pin }]
+  set axis [eco_long_axis $places]
   lassign [leaf_cut [lmap place $places { lindex $place $axis }]] low high
-  set origin [lindex [leaf_centre $driver] $axis]
-  set low_mean [expr {[tcl::mathop::+ {*}[lmap i $low { lindex $places $i $axis }]] / double([llength $low])}]
-  set high_mean [expr {[tcl::mathop::+ {*}[lmap i $high { lindex $places $i $axis }]] / double([llength $high])}]
-  set far [expr {abs($low_mean - $origin) > abs($high_mean - $origin) ? $low : $high}]
+  set origin [lindex [eco_pin_centre $driver] $axis]
+  set far [eco_far_group $places $axis $low $high $origin]
 
-  set driver_inst [sta::sta_to_db_inst $cell]
   set copy_name ${name}_leaf
-  set copy [odb::dbInst_create $block [$driver_inst getMaster] ${copy_name}_cell]
-  set copy_net [odb::dbNet_create $block $copy_name]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set x 0
-  set y 0
-  foreach i $far {
-    set iterm [sta::sta_to_db_pin [lindex $movable $i]]
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr x [lindex $places $i 0]
-    incr y [lindex $places $i 1]
-  }
-  $copy setLocation [expr {$x / [llength $far] - [[$copy getMaster] getWidth] / 2}] \
-    [expr {$y / [llength $far] - [[$copy getMaster] getHeight] / 2}]
-  $copy setPlacementStatus PLACED
+  eco_move_to_copy $cell $movable $places $far ${copy_name}_cell $copy_name
   lappend leaf_changed $name [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]] $copy_name
   incr leaf_splits
   puts [format "eco leaves: %s split at the widest gap, %d of %d sinks moved to %s, worst slew %.1f ps" \
@@ -134,25 +109,8 @@ dict for {name worst} [leaf_slews] {
 puts "eco leaves: $leaf_splits clock leaves split"
 
 # The changed nets and the new ones are estimated from placement, the rest keep their
-# extracted parasitics: read back whole, the file would leave each moved pin on its old
-# net without a wire.
-estimate_parasitics -placement
-set leaf_spef $::env(RESULTS_DIR)/5_4_eco_leaves.spef
-set leaf_names [open $leaf_spef.nets w]
-puts $leaf_names [join [lsort -unique $leaf_changed] \n]
-close $leaf_names
-exec awk -v names=$leaf_spef.nets {
-  BEGIN { while ((getline line < names) > 0) changed[line] = 1 }
-  /^\*NAME_MAP/ { mapping = 1 }
-  /^\*PORTS|^\*D_NET/ { mapping = 0 }
-  mapping && ($2 in changed) { dropped[$1] = 1 }
-  /^\*D_NET/ { skip = ($2 in dropped) }
-  !skip { print }
-  /^\*END/ { skip = 0 }
-} $::env(RESULTS_DIR)/5_4_eco_routed.spef > $leaf_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $leaf_spef
-}
+# extracted parasitics.
+eco_splice_spef $leaf_changed $::env(RESULTS_DIR)/5_4_eco_leaves.spef
 puts "eco leaves: [llength [lsort -unique $leaf_changed]] changed nets estimated from placement"
 
 leaf_report_tiles "after the splits"

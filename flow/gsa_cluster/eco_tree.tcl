@@ -1,5 +1,8 @@
 # Clock edits on the routed top, sourced by the rerouting ECO ahead of its repairs.
 
+source [file dirname [info script]]/../lib/eco_splice.tcl
+source [file dirname [info script]]/eco_split.tcl
+
 # Tile clock pins. The global router gives the clock's layers (M6 and M7, set before
 # global routing) only to clock nets that reach no register clock pin, and a tile's clk
 # is one in its view. Without a buffer at the tile pins (cluster-route-2), the trunk's
@@ -124,12 +127,6 @@ proc sink_slews {} {
   return $found
 }
 
-proc location {pin} {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 set splits 0
 dict for {name slews} [sink_slews] {
   set net [get_nets $name]
@@ -140,41 +137,17 @@ dict for {name slews} [sink_slews] {
     continue
   }
   set loads [get_pins -of_objects $net -filter "direction == input"]
-  set places [lmap pin $loads { location $pin }]
-  set xs [lmap place $places { lindex $place 0 }]
-  set ys [lmap place $places { lindex $place 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set places [lmap pin $loads { eco_pin_centre $pin }]
+  set axis [eco_long_axis $places]
   set order [lsort -real -indices [lmap place $places { lindex $place $axis }]]
   set half [expr {[llength $order] / 2}]
   set low [lrange $order 0 [expr {$half - 1}]]
   set high [lrange $order $half end]
-  set origin [lindex [location $driver] $axis]
-  set low_mean [expr {[tcl::mathop::+ {*}[lmap i $low { lindex $places $i $axis }]] / double([llength $low])}]
-  set high_mean [expr {[tcl::mathop::+ {*}[lmap i $high { lindex $places $i $axis }]] / double([llength $high])}]
-  set far [expr {abs($low_mean - $origin) > abs($high_mean - $origin) ? $low : $high}]
+  set origin [lindex [eco_pin_centre $driver] $axis]
+  set far [eco_far_group $places $axis $low $high $origin]
 
   lappend changed $name
-  set block [ord::get_db_block]
-  set driver_inst [sta::sta_to_db_inst $cell]
-  set copy [odb::dbInst_create $block [$driver_inst getMaster] ${name}_split]
-  set copy_net [odb::dbNet_create $block ${name}_split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set x 0
-  set y 0
-  foreach i $far {
-    set iterm [sta::sta_to_db_pin [lindex $loads $i]]
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr x [lindex $places $i 0]
-    incr y [lindex $places $i 1]
-  }
-  set width [[$copy getMaster] getWidth]
-  set height [[$copy getMaster] getHeight]
-  $copy setLocation [expr {$x / [llength $far] - $width / 2}] [expr {$y / [llength $far] - $height / 2}]
-  $copy setPlacementStatus PLACED
+  eco_move_to_copy $cell $loads $places $far ${name}_split ${name}_split
   incr splits
   puts [format "eco tree: %s split, %d of %d sinks moved, worst slew %.1f ps" $name [llength $far] [llength $loads] \
     [tcl::mathfunc::max {*}$slews]]
@@ -182,25 +155,8 @@ dict for {name slews} [sink_slews] {
 puts "eco tree: $splits clock leaves split"
 
 # The changed nets and the new ones are estimated from placement, the rest keep their
-# routed parasitics. Read back whole, the extracted file would leave each new pin on an old
-# net without any wire.
-estimate_parasitics -placement
-set spef $::env(RESULTS_DIR)/5_4_eco_tree.spef
-set names [open $spef.nets w]
-puts $names [join [lsort -unique $changed] \n]
-close $names
-exec awk -v names=$spef.nets {
-  BEGIN { while ((getline line < names) > 0) changed[line] = 1 }
-  /^\*NAME_MAP/ { mapping = 1 }
-  /^\*PORTS|^\*D_NET/ { mapping = 0 }
-  mapping && ($2 in changed) { dropped[$1] = 1 }
-  /^\*D_NET/ { skip = ($2 in dropped) }
-  !skip { print }
-  /^\*END/ { skip = 0 }
-} $::env(RESULTS_DIR)/5_4_eco_routed.spef > $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+# routed parasitics.
+eco_splice_spef $changed $::env(RESULTS_DIR)/5_4_eco_tree.spef
 puts "eco tree: [llength [lsort -unique $changed]] changed nets estimated from placement"
 
 set arrivals [tile_arrivals]

@@ -79,10 +79,11 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb constraints/gsa_cluster.sdc 
 CLUSTER_GRT_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_FLOW)/global_route.tcl
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/5_1_grt.odb
 CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_3_fillcell.odb constraints/gsa_cluster.sdc \
-  $(addprefix $(CLUSTER_FLOW)/,eco_names.tcl eco_clock.tcl eco_tree.tcl clock_arrival.tcl global_route.tcl cell_names.tcl) \
-  $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl spef_merge.py)
+  $(addprefix $(CLUSTER_FLOW)/,eco_names.tcl eco_clock.tcl eco_tree.tcl eco_split.tcl clock_arrival.tcl global_route.tcl cell_names.tcl) \
+  $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO2_INPUTS = $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb constraints/gsa_cluster.sdc \
-  $(addprefix $(CLUSTER_FLOW)/,eco_leaves.tcl cell_names.tcl) $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl spef_merge.py)
+  $(addprefix $(CLUSTER_FLOW)/,eco_leaves.tcl eco_split.tcl cell_names.tcl) \
+  $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.sdc \
   $(addprefix $(CLUSTER_FLOW)/,eco_early.tcl eco_cell_names.tcl cell_names.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl spef_merge.py)

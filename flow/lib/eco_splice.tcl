@@ -2,7 +2,7 @@
 # ones are estimated from placement, and every other net keeps its extracted parasitics
 # from 5_4_eco_routed.spef. Read back whole, that file would leave each moved pin on its
 # old net without a wire, so the changed nets are left out of a copy of it first.
-# eco_leaves.tcl and eco_tree.tcl hold the same splice inline, from earlier rounds.
+# Each of the top's three clock edits (eco_tree.tcl, eco_leaves.tcl, eco_early.tcl) uses it.
 proc eco_splice_spef {nets output} {
   estimate_parasitics -placement
   set handle [open $output.nets w]
