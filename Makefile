@@ -24,14 +24,15 @@ TILE_SYNTH_INPUTS = $(TILE_RTL)
 TILE_FLOORPLAN_INPUTS = $(TILE_RESULTS)/1_2_yosys.v constraints/gsa_tile.sdc \
 	flow/gsa_tile/setup.tcl flow/gsa_tile/floorplan.tcl flow/gsa_tile/pdn.tcl \
 	flow/gsa_tile/scan_replace.tcl flow/lib/pins.tcl flow/lib/scan.tcl
-TILE_PLACE_INPUTS = $(TILE_RESULTS)/2_floorplan.odb flow/gsa_tile/scan_stitch.tcl flow/lib/scan.tcl
+TILE_PLACE_INPUTS = $(TILE_RESULTS)/2_floorplan.odb constraints/gsa_tile.sdc flow/gsa_tile/scan_stitch.tcl \
+	flow/lib/scan.tcl
 TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb constraints/gsa_tile.sdc flow/gsa_tile/clock.tcl \
 	flow/gsa_tile/clock_repair.tcl
-TILE_HOLD_INPUTS = $(TILE_RESULTS)/4_1_cts.odb flow/gsa_tile/clock.tcl flow/gsa_tile/hold.tcl
-TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb
+TILE_HOLD_INPUTS = $(TILE_RESULTS)/4_1_cts.odb constraints/gsa_tile.sdc flow/gsa_tile/clock.tcl flow/gsa_tile/hold.tcl
+TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb constraints/gsa_tile.sdc flow/gsa_tile/global_route.tcl
 TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb flow/lib/eco_parasitics.tcl flow/lib/eco_$(TILE_ECO).tcl \
 	flow/gsa_tile/global_route.tcl constraints/gsa_tile.sdc
-TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb
+TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb constraints/gsa_tile.sdc
 TILE_VIEWS_INPUTS = $(TILE_RESULTS)/6_final.odb constraints/gsa_tile.sdc flow/gsa_tile/views.tcl
 
 .PHONY: help synth-tile floorplan-tile place-tile cts-tile hold-tile route-tile eco-tile final-tile views-tile \
@@ -54,7 +55,10 @@ help:
 	@echo "A tile stage runs again when the content of its inputs changes. Tools run on $(THREADS) threads."
 
 # Content stamps: a stamp's date moves only when the hash of its inputs changes. Those are
-# files, the sections of the block's config.mk that the stage reads, and settings.
+# files, the sections of the block's config.mk that the stage reads, and settings. Every
+# stage that times the design lists the constraints, since each reads them again (hold and
+# clock repair by read_sdc, the others through the SDC that the flow writes beside each
+# stage's database, which a database that comes out the same does not carry).
 define stamp
 	@mkdir -p $(@D)
 	@set -o pipefail; { sha256sum $(1) && awk -v want='$(2)' '/^# /{section = substr($$0, 3)} index(" " want " ", " " section " ")' $(TILE_CONFIG) && echo '$(3)'; } | sha256sum > $@.new

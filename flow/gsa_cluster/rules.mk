@@ -53,7 +53,8 @@ tile-views-cluster:
 # its settings changes, and not when only a date moves. The tile's views count by content
 # in every stage that times the design, so a view that differs runs the top again from its
 # placement even when the netlist and floorplan come out the same; the timing-driven
-# placement, the tree's repairs and the ECO rounds all read the tile's Liberty.
+# placement, the tree's repairs and the ECO rounds all read the tile's Liberty. The
+# constraints count in the same stages, for the same reason.
 CLUSTER_CONFIG := $(CLUSTER_FLOW)/config.mk
 define cluster_stamp
 	@mkdir -p $(@D)
@@ -74,12 +75,13 @@ CLUSTER_SYNTH_INPUTS = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/to
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_RESULTS)/1_2_yosys.v constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,pins.tcl macros.tcl pdn.tcl scan_replace.tcl) flow/lib/pins.tcl flow/lib/scan.tcl
 CLUSTER_BUMPS_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_FLOW)/bumps.tcl
-CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_VIEW_FILES) \
+CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,scan_stitch.tcl connect.tcl report.tcl) flow/lib/scan.tcl
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,clock.tcl clock_repair.tcl clock_balance.tcl clock_arrival.tcl)
-CLUSTER_GRT_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_FLOW)/global_route.tcl $(CLUSTER_VIEW_FILES)
-CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/5_1_grt.odb
+CLUSTER_GRT_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb constraints/gsa_cluster.sdc $(CLUSTER_FLOW)/global_route.tcl \
+  $(CLUSTER_VIEW_FILES)
+CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/5_1_grt.odb constraints/gsa_cluster.sdc
 CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_3_fillcell.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,eco_names.tcl eco_clock.tcl eco_tree.tcl eco_split.tcl clock_arrival.tcl global_route.tcl cell_names.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
@@ -91,7 +93,7 @@ CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.
   $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO4_INPUTS = $(CLUSTER_ECO3)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(CLUSTER_FLOW)/eco_margin.sdc $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl)
-CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_GDS) $(CLUSTER_VIEW_FILES) \
+CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb constraints/gsa_cluster.sdc $(CLUSTER_TILE_GDS) $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl cell_names.tcl layer_rc.tcl)
 
 $(CLUSTER_BUILD)/stamps/synth: FORCE | $(CLUSTER_ESTIMATE)/gsa_tile.lef
