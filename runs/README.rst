@@ -482,6 +482,25 @@ something is linked from the first column.
      - 
      - pass
      - 4,718.2 um2 of top cells
+   * - `tile-rebuild-3 <tile_signoff.rst>`_
+     - 944fda1
+     - tile ECO again with clock nets kept out of the rule for wires over changed cells, final
+       stage and views
+     - +5.28 (ECO's own timing)
+     - 0
+     - +2.99 (ECO's own timing)
+     - 0
+     - 0 markers
+     - 927 nets routed again (985 before), no clock wire changed; 18 minutes
+   * - `tile-signoff-7 <tile_signoff.rst>`_
+     - 06b4c4e
+     - tile, whole sign-off run on the tile of tile-rebuild-3
+     - +3.6
+     - 0
+     - +3.7 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed; 16 minutes with 4 jobs
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

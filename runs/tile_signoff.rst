@@ -458,3 +458,97 @@ the top's flow, into a folder of its own:
    SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Every figure equals tile-signoff-4 and tile-signoff-5.
+
+tile-rebuild-3
+--------------
+
+The cure of eco-hold-4 in the flow (commit 944fda1): the rerouting ECO's rule
+for wires over changed cells now leaves every clock net out, so that no clock
+net is routed again after the repair's last timing; a clock net whose own
+pins change is still routed again. Main's kept build folder ran the tile's
+ECO again from the same routed database (the stages before it kept their
+content stamps), on four threads, then the final stage and the three views:
+
+.. code-block:: text
+
+   ECO before / after repair      setup -11.34 / +5.28 ps, hold -10.05 / +2.99 ps
+   ECO                            136 halo inputs with a delay cell
+   eco: 927 nets to route again, 511 of them only for lying over changed cells
+   ECO detailed route, markers    3,766, 132, 62, 4, 4, 0
+
+The repair is that of tile-rebuild-2; the route takes 58 nets fewer, the
+clock leaves. The ECO's database is equal byte for byte to the trial's of
+eco-hold-4, and a probe that compares the wires of each of the 386 clock nets
+between the routed database and the ECO's found none changed. The ECO took 14
+minutes, the final stage 1 and the views 3.
+
+Of the hand-off views, the LEF and the netlist are equal to those of
+tile-rebuild-2 byte for byte; the three Liberty files, the three SPEF files
+and the SDC differ. In the SDC the port budgets' reference register is now
+``u_control.lane_target[50]``, the register whose clock arrival lies nearest
+the mean, which the changed clock wires moved.
+
+tile-signoff-7
+--------------
+
+The whole command on the tile of tile-rebuild-3 (commit 06b4c4e), 16 minutes
+with 4 jobs beside the top's placement and tree:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 432 s
+   PASS  clocks       10 of 10 items passed, 568 s
+   PASS  drc          3 of 3 items passed, 828 s
+   PASS  mutants      2 of 2 items passed, 973 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.591e+05 power_mw=3.4577
+            setup_slack_ns=0.003648 hold_slack_ns=0.003671 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Against tile-signoff-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-signoff-6
+     - tile-signoff-7
+   * - setup at SS, function mode
+     - +2.90 ps, ``cfg_addr[0]`` to ``g_lane[2].u_generator.threshold[3]``
+     - +3.65 ps, the same path
+   * - output setup at SS
+     - +5.75 ps, ``halo_east_out[61]``
+     - +4.94 ps, the same output
+   * - hold at FF, registers
+     - +2.91 ps, ``halo_east_in[27]`` to ``u_east.halo[27]``
+     - +4.68 ps, ``u_accumulate.segment[0]`` to the scan input of
+       ``u_bias_file.lane_bias[31]``
+   * - output hold at FF
+     - +4.14 ps, ``halo_west_out[110]``
+     - +3.67 ps, the same output
+   * - clock insertion at SS (registers' mean), skew
+     - 210.8 ps, 60.0 ps
+     - 210.9 ps, 60.1 ps
+   * - port skew at SS
+     - 35.2 ps
+     - 35.3 ps
+   * - clock slew at TT
+     - 32.4 ps
+     - 32.9 ps
+   * - IR drop, VDD
+     - 0.240%
+     - 0.241%
+   * - power on the workload at TT
+     - 3.457 mW
+     - 3.458 mW
+
+The halo input that held sign-off's worst hold gains 1.8 ps, as eco-hold-4
+found, and the worst hold is now the halo output, 0.5 ps lower than before:
+that net is routed after the repair's last timing. The mutants check reports
+29 of 30 caught. Its list (``mutants/mutants.csv``) differs from
+tile-signoff-6's in three ways: mutant 5 (the test enable of the sum gate's
+clock gate in lane 0 held at 1) is proved equivalent where tile-signoff-6
+counted it as a survivor, mutant 30 is new to the list, and five mutants are
+caught by other tests. By the design's own bench alone it reports 93.3% of
+all mutants (90.0% in tile-signoff-6) and 95.0% of control mutants. Why the
+command drew and judged these differently on the same RTL was not looked into.
