@@ -552,3 +552,60 @@ counted it as a survivor, mutant 30 is new to the list, and five mutants are
 caught by other tests. By the design's own bench alone it reports 93.3% of
 all mutants (90.0% in tile-signoff-6) and 95.0% of control mutants. Why the
 command drew and judged these differently on the same RTL was not looked into.
+
+tile-rebuild-4
+--------------
+
+The build folder was lost with the machine, so the whole flow ran again from
+an empty folder on commit 31d2afd (the flow of 73954db, which adds the
+constraints to the content stamps of the later stages), on four threads:
+synthesis to the final stage in 73.4 minutes and the three views in 3.1. The
+ECO read and did as tile-rebuild-3:
+
+.. code-block:: text
+
+   ECO before / after repair      setup -11.34 / +5.28 ps, hold -10.05 / +2.99 ps
+   ECO                            136 halo inputs with a delay cell
+   eco: 927 nets to route again, 511 of them only for lying over changed cells
+   ECO detailed route, markers    3,766, 132, 62, 4, 4, 0
+
+The SDC of the views takes its port budgets from ``u_control.lane_target[50]``,
+as in tile-rebuild-3. The databases of tile-rebuild-3 were lost with the
+folder, so the two builds were compared by their figures only, not byte for
+byte.
+
+tile-signoff-8
+--------------
+
+The whole command on the tile of tile-rebuild-4 (commit 31d2afd), 16 minutes
+with 4 jobs, the first 6 minutes beside the top's synthesis, placement and
+tree and the rest beside its global route:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 405 s
+   PASS  clocks       10 of 10 items passed, 493 s
+   PASS  ir           2 of 2 items passed, 796 s
+   PASS  drc          3 of 3 items passed, 854 s
+   PASS  mutants      2 of 2 items passed, 990 s
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 5 (all): rtl/lib/gsa_clock_gate.sv:8: g_lane[0].u_generator.u_gate.test_enable stuck at 1 at pin SE of u_sum_gate.u_icg
+         note: survivor 8 (all): rtl/tile/gsa_tile_halo.sv:16: reset stuck at 0 as the condition of 'halo <= '0;', in the logic of u_east.halo
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.591e+05 power_mw=3.4577
+            setup_slack_ns=0.003648 hold_slack_ns=0.003671 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every timing, clock, IR and power figure equals tile-signoff-7: setup +3.65 ps,
+hold +3.67 ps at ``halo_west_out[110]``, clock skew 60.1 ps, port skew 35.3 ps,
+clock slew 32.9 ps, IR drop 0.241% (VDD) and 0.238% (VSS), 3.458 mW. The
+mutants check judged mutant 5 (the same change as tile-signoff-7's mutant 5)
+a survivor again, as tile-signoff-5 and tile-signoff-6 did, where
+tile-signoff-7 proved it equivalent; tile-signoff-7's list was lost with the
+build folder, so the two lists were not compared line by line; with mutant 8 that gives 28 of 30 by all
+benches and 90.0% by the design's own bench, the bar being 26 of 30. Both
+survivors are the two that the function runs argue unobservable (the
+accumulate stage's clock gate held open in test, the halo register's lost
+reset). The command's proof of mutant 5 thus ends one way or the other from
+run to run on the same RTL; the project does not count either outcome as a
+proof of its own.
