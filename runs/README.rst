@@ -501,6 +501,24 @@ something is linked from the first column.
      - 
      - pass
      - SIGNOFF PASS, 27 passed; 16 minutes with 4 jobs
+   * - `tile-rebuild-4 <tile_signoff.rst>`_
+     - 31d2afd
+     - tile from an empty build folder, synthesis to views
+     - +5.28 (ECO's own timing)
+     - 0
+     - +2.99 (ECO's own timing)
+     - 0
+     - 0 markers
+     - every ECO figure of tile-rebuild-3; 73 minutes to final, 3 for views
+   * - `tile-signoff-8 <tile_signoff.rst>`_
+     - 31d2afd
+     - tile, whole sign-off run on the tile of tile-rebuild-4
+     - +3.6
+     - 0
+     - +3.7 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed, every figure of tile-signoff-7; mutants 28 of 30
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
