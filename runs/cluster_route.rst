@@ -650,3 +650,51 @@ swaps. Against the database of cluster-eco-8, only two cells differ:
 which that round had swapped to ``BUFx2_ASAP7_75t_R``. Every wire is the same.
 The layout picture ``runs/images/cluster_routed.png`` is this database's.
 
+
+cluster-eco-10
+--------------
+
+The top built from an empty build folder on the views of tile-rebuild-4
+(commit 31d2afd), on the flow that keeps clock nets' wires under the ECO
+route's rule for wires over changed cells (commit 944fda1, made for the tile
+in eco-hold-4). Synthesis to the tree took 7 minutes on eight threads, the
+global route 23 (591 hold buffers, no overflow, 657,107 um of wire), the
+detailed route 38 on twelve, and the first ECO round 31. The first round
+routed clean with clock wires kept:
+
+.. code-block:: text
+
+   eco hold: round 0, 38807 nets extracted, 1139 estimated, worst hold -8.03 ps
+   eco hold: round 3, 38562 nets extracted, 1645 estimated, worst hold -1.36 ps
+   eco: 16203 more nets on the same cells
+   eco: 19893 nets to route again, 2045 of them only for lying over changed cells
+   markers  15,220, 1,162, 641, 27, 2, 1, 1, 0
+
+The second round (six leaf splits, hold rounds from -11.18 ps to -2.95 ps in
+its own timing, 3,217 nets to route again, 197 of them for lying over changed
+cells and 2,908 beside them on the same cells) stopped in its detailed
+route's third pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6079.
+   [INFO DRT-0199]   Number of violations = 507.
+   [ERROR DRT-1231] Pin u_schedule.g_entry\[52\].value\[6\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_schedule.g_entry\[30\].value\[0\]$_DFF_P_/SE does not have access point
+   Error: eco_route.tcl, 292 DRT-1231
+
+A probe on the round's input database read the two flops: neither is
+clocked by a leaf that the round split (their leaves are
+``clknet_1_1__leaf_clk_gated_90`` and ``clknet_1_0__leaf_clk_gated_66``),
+and over the second lie M2 wires and V1 vias of three clock nets of its own
+clock gate (``clk_gated_66``, ``clknet_0_clk_gated_66``,
+``clknet_1_0__leaf_clk_gated_66``), which the rule now keeps. Over the first
+lie signal wires only. The cause was therefore not found; this is the stop of
+cluster-eco-6 again, on another pair of pins.
+
+Every top build before had routed clock nets again under that rule. The
+rule is therefore back for the top alone (``ECO_COVER_CLOCK_NETS`` in its
+configuration, commit below); the tile keeps clock wires, since its ECO times
+nothing after the route, while at the top the fourth round times the routed
+clock nets again. The tile's ECO ran again on the changed script and came
+out byte-identical, so its views did not change.
