@@ -138,10 +138,6 @@ export CLOCK_SINK_SLEW = 60
 export ECO_HOLD_ROUNDS = 3
 # every signal net of a cell with a net to route again is routed again (eco_route.tcl)
 export ECO_REROUTE_CELL_NETS = 1
-# Clock nets with wires over changed cells are routed again too, as every top build did
-# before the tile's ECO came to keep them: with them kept, the second round stopped with
-# DRT-1231 on flops' scan pins (cluster-eco-10). The fourth round times them again.
-export ECO_COVER_CLOCK_NETS = 1
 # the setup repair removes no buffer, since the merge of two nets' global routes that a removal
 # makes stopped the third round with GRT-0703 (eco_route.tcl)
 export ECO_KEEP_BUFFERS = 1
