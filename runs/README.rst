@@ -519,6 +519,15 @@ something is linked from the first column.
      - 
      - pass
      - SIGNOFF PASS, 27 passed, every figure of tile-signoff-7; mutants 28 of 30
+   * - `cluster-eco-10 <cluster_route.rst>`_
+     - 31d2afd, 4a72cf2
+     - top from an empty build folder on the views of tile-rebuild-4, to the second ECO round
+     - 
+     - 
+     - -1.36 (first round's own timing)
+     - 0
+     - second round stopped with DRT-1231
+     - with clock wires kept and with them routed again alike; flow taken back at b2dee7b
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -692,9 +692,35 @@ clock gate (``clk_gated_66``, ``clknet_0_clk_gated_66``,
 lie signal wires only. The cause was therefore not found; this is the stop of
 cluster-eco-6 again, on another pair of pins.
 
-Every top build before had routed clock nets again under that rule. The
-rule is therefore back for the top alone (``ECO_COVER_CLOCK_NETS`` in its
-configuration, commit below); the tile keeps clock wires, since its ECO times
-nothing after the route, while at the top the fourth round times the routed
-clock nets again. The tile's ECO ran again on the changed script and came
-out byte-identical, so its views did not change.
+Every top build before had routed clock nets again under that rule, so the
+rule was brought back for the top alone (``ECO_COVER_CLOCK_NETS`` in its
+configuration, commit 4a72cf2), the tile keeping its clock wires. The tile's
+ECO ran again on the changed script and came out byte-identical (18 minutes),
+so its views did not change. The top's first round then ran again (47
+minutes, beside a CI run) and routed clean:
+
+.. code-block:: text
+
+   eco hold: round 3, 38562 nets extracted, 1645 estimated, worst hold -1.36 ps
+   eco: 16551 more nets on the same cells
+   eco: 20401 nets to route again, 2205 of them only for lying over changed cells
+   markers  15,718, 1,230, 670, 20, 0
+
+The second round (the same six leaf splits, hold rounds from -11.09 ps,
+3,310 nets to route again, 180 of them for lying over changed cells and 3,019
+beside them) stopped in the same place on one of the same pins:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5704.
+   [INFO DRT-0199]   Number of violations = 447.
+   [ERROR DRT-1231] Pin u_schedule.g_entry\[30\].value\[0\]$_DFF_P_/SE does not have access point
+
+Keeping clock wires is therefore not the cause: the stop comes with this top
+database, built on the tile views of tile-rebuild-4, whichever rule the ECO
+route uses for clock nets. Its cause was not found. Both changes were taken
+back (commit b2dee7b): the ECO route is again that of ecb9a52, and the flow
+again builds the tile of tile-signoff-6 and the top of cluster-signoff-8, as
+it did before commit 944fda1; that was not rebuilt in this session. The
+tile that keeps its clock wires (tile-signoff-7, tile-signoff-8, hold +3.7 ps
+against +2.9 ps) waits for a top ECO that routes on its views.

@@ -609,3 +609,9 @@ accumulate stage's clock gate held open in test, the halo register's lost
 reset). The command's proof of mutant 5 thus ends one way or the other from
 run to run on the same RTL; the project does not count either outcome as a
 proof of its own.
+
+The top built on this tile's views stopped in its second ECO round
+(cluster-eco-10), and the flow went back to the ECO route that builds the
+tile of tile-signoff-6 (commit b2dee7b). The signed-off tile is again that
+one; this record and tile-signoff-7 stand for a tile that the present flow
+does not build.

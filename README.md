@@ -26,7 +26,10 @@ branches for the early top registers, and threshold swaps for setup
 setup at +12.4 ps and hold at +3.1 ps among them, and the wells item stays
 open in `signoff/pending` with a reason that starts with 'tool:'. The
 project's own checks on it (cluster-checks-6) pass, flat timing and the flat
-clock skew among them. The RTL is frozen at commit f24e20c.
+clock skew among them. A tile whose ECO keeps its clock wires also signed
+off (tile-signoff-8, hold +3.7 ps), but it is not in the flow: the top on
+its views stopped in the second ECO round (cluster-eco-10). The RTL is
+frozen at commit f24e20c.
 
 ## Targets and results
 
@@ -134,8 +137,13 @@ Open:
   3.2 ps more slew (eco-hold-3). Rerouted clock nets are not timed again at
   the tile; at the top the fourth round times them. A trial that kept every
   clock net's wires routed clean and read hold +3.67 ps at the tile, the rest
-  of the gap lying in the routes of changed nets (eco-hold-4); it would
-  rebuild the tile and the top and is not in the flow.
+  of the gap lying in the routes of changed nets (eco-hold-4). In the flow
+  (commit 944fda1) it rebuilt the tile, which signed off with hold +3.7 ps
+  (tile-signoff-7, and tile-signoff-8 from an empty build folder), but the
+  top built on that tile's views stopped in its second ECO round
+  (cluster-eco-10, next item), so the flow went back to the rule that
+  routes clock nets again (commit b2dee7b) and builds the signed-off tile
+  and top.
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
@@ -146,15 +154,29 @@ Open:
   extra nets a round. Its setup repair removes no buffer
   (`ECO_KEEP_BUFFERS`), the cure for a GRT-0703 stop in the merge of two
   nets' global routes, whose cause was not found either (cluster-eco-7).
+  The first cure does not hold on every database: the top built on the
+  views of the tile that keeps clock wires stopped with DRT-1231 on a flop's
+  scan enable in its second round, with this rule set, whether the round
+  routed clock nets again or kept them (cluster-eco-10).
 - The routed trunk: the longer trunk nets run partly on M4, outside the clock
   layer range. The global router's iterations that remove overflow put them
   there; its first pass kept them on M6 (trunk-layers-1). A trunk kept on M6
   and M7 needs a new top and was not tried.
+- The build folder was lost with the machine, and the present flow was not
+  rebuilt after commit b2dee7b. From an empty build folder the flow of the
+  tile that keeps clock wires (commit 31d2afd) built and signed off that
+  tile in 93 minutes (tile-rebuild-4, tile-signoff-8) and took the top to
+  its second ECO round, 3 hours 27 minutes from the start to that stop
+  (cluster-eco-10).
 - `make signoff` from a clean clone has not run on the present flow. The
   top's present database (commit 410af4b) was built in a kept build folder,
   whose content stamps ran the first and fourth ECO rounds and the final
   stage again (cluster-eco-9); the other stages' inputs are those of
-  make-signoff-1.
+  make-signoff-1. Since then the stages' content stamps list more inputs
+  (commits 06b4c4e, 73954db), and the top's first and second ECO rounds
+  share their parasitic splice and leaf splits in procedures (commit
+  f7609bf), which gave byte-identical files against the code before on
+  kept inputs in probes, not in a build of both rounds.
 - The top's records before cluster-grt-5 stand on databases that are no
   longer kept.
 
