@@ -615,3 +615,51 @@ The top built on this tile's views stopped in its second ECO round
 tile of tile-signoff-6 (commit b2dee7b). The signed-off tile is again that
 one; this record and tile-signoff-7 stand for a tile that the present flow
 does not build.
+
+tile-rebuild-5
+--------------
+
+The flow of commit b2dee7b, whose ECO routes again the clock nets over changed
+cells, run by ``flow/signoff_run.sh build`` on commit b9b4f96 in the build
+folder of tile-rebuild-4, on four threads. The content stamps kept every stage
+up to the detailed route and ran the ECO, the final stage and the three views
+again, 17 minutes for the ECO and final stage and 4 for the views:
+
+.. code-block:: text
+
+   ECO before / after repair      setup -11.34 / +5.28 ps, hold -10.05 / +2.99 ps
+   ECO                            136 halo inputs with a delay cell
+   eco: 985 nets to route again, 569 of them only for lying over changed cells
+   ECO detailed route, markers    4,042, 154, 65, 4, 4, 0
+
+These are tile-rebuild-2's figures; the route takes again the 58 clock
+leaves that tile-rebuild-4 kept. The views' SDC takes its port budgets from
+``g_lane[2].u_update.field[1]``. The databases of tile-rebuild-2 were lost with
+their folder, so the two builds were compared by their figures only.
+
+tile-signoff-9
+--------------
+
+The whole command on the tile of tile-rebuild-5 (commit b9b4f96), 19 minutes
+with 4 jobs, beside the top's synthesis, placement, tree and global route:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 558 s
+   PASS  clocks       10 of 10 items passed, 850 s
+   PASS  ir           2 of 2 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 1025 s
+   PASS  mutants      2 of 2 items passed, 1175 s
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 5 (all): rtl/lib/gsa_clock_gate.sv:8: g_lane[0].u_generator.u_gate.test_enable stuck at 1 at pin SE of u_sum_gate.u_icg
+         note: survivor 8 (all): rtl/tile/gsa_tile_halo.sv:16: reset stuck at 0 as the condition of 'halo <= '0;', in the logic of u_east.halo
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.5911e+05 power_mw=3.4572
+            setup_slack_ns=0.002899 hold_slack_ns=0.002913 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every figure equals tile-signoff-6: setup +2.90 ps, hold +2.91 ps at FF, clock
+insertion 210.8 ps at the registers' mean, skew 60.0 ps, port skew 35.2 ps,
+clock slew 32.4 ps, IR drop 0.240%, 3.457 mW. The present flow thus builds the
+signed-off tile again. The mutants check judged mutant 5 a survivor, as in
+tile-signoff-5, -6 and -8.
