@@ -724,3 +724,47 @@ again builds the tile of tile-signoff-6 and the top of cluster-signoff-8, as
 it did before commit 944fda1; that was not rebuilt in this session. The
 tile that keeps its clock wires (tile-signoff-7, tile-signoff-8, hold +3.7 ps
 against +2.9 ps) waits for a top ECO that routes on its views.
+
+drt-access-1
+------------
+
+A probe of the DRT-1231 stop of cluster-eco-10, on the input databases of
+its two second rounds (kept outside the repository), with OpenROAD's
+database commands and a reading of the router's source: the
+error comes from a detailed-route worker that finds a pin of a net in its
+box, by a wire of that net that touches the pin there, while none of the
+pin's access points lies inside the box (``FlexDRWorker``'s term setup in
+OpenROAD). In both databases the wire that reaches the failing pin meets
+the pin's M2 shape exactly on a line of the global-route grid (570 nm
+cells), and every access point of the pin lies on the other side of it:
+
+.. code-block:: text
+
+   pin                                      net      pin's M2 shape (x)   wire on M2 from (x)   grid line
+   u_schedule.g_entry[52].value[6]/SI       _02831_  583559 to 583682     583677, 583680        583680 (cell 1024)
+   u_schedule.g_entry[30].value[0]/SE       net8997  590647 to 591665     591633, 591660        591660 (cell 1038)
+
+Both lines are 2 modulo 7 in grid cells, the edges of the workers of the
+router's third pass, the pass in which both rounds stopped. Counted on the
+two databases, 1,040 and 1,037 nets have a kept wire that meets one of its
+pins' M2 shapes in a strip that reaches a grid line; both failing nets are
+among them.
+
+A trial then ran the second round of cluster-eco-10 (its rerun with clock
+nets routed again, whose input database had been kept) on a copy of the ECO
+route script outside the repository, which adds those nets to the nets to
+route again, with the views of tile-rebuild-4:
+
+.. code-block:: text
+
+   eco hold: round 0, 40158 nets extracted, 97 estimated, worst hold -11.09 ps
+   eco: 3019 more nets on the same cells
+   eco: 846 more nets that meet a pin on a grid line
+   eco: 4156 nets to route again, 180 of them only for lying over changed cells
+   markers  7,337, 636, 255, 7, 3, 3, 0
+
+The repair is that of the stopped round; the detailed route passed the
+third pass and ended with no marker, in 81 minutes on three threads (the
+stopped round ran on twelve, so the two routes are not the same run
+otherwise). This is one trial on one database: the rule is not in the flow,
+and the third and fourth rounds and the final stage did not run on it.
