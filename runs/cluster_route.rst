@@ -768,3 +768,38 @@ third pass and ended with no marker, in 81 minutes on three threads (the
 stopped round ran on twelve, so the two routes are not the same run
 otherwise). This is one trial on one database: the rule is not in the flow,
 and the third and fourth rounds and the final stage did not run on it.
+
+cluster-rebuild-1
+-----------------
+
+The top rebuilt from synthesis on the views of tile-rebuild-5, by
+``flow/signoff_run.sh build`` on commit b9b4f96 (the flow of b2dee7b), in
+the build folder of cluster-eco-10, whose stamps ran every stage of the top
+again because the tile's views had changed. The tile's sign-off run
+(tile-signoff-9) and, in its first hour, the trial of drt-access-1 on three
+threads ran beside it. Stage times in minutes:
+
+.. code-block:: text
+
+   synthesis to tree  8.2    global route  34.7    detailed route  53.5
+   ECO rounds         38.3, 28.2, 28.1 and 1.3    final stage  5.2
+
+Every stage repeated the figures of the build that cluster-signoff-8 signed
+off (cluster-grt-5, cluster-route-4, cluster-eco-6 to cluster-eco-9):
+
+.. code-block:: text
+
+   global route       119 slew buffers on 80 nets, 355 hold buffers, no overflow, 657,827 um
+   detailed route     markers 13,050, 1,847, 1,217, 45, 3, 3, 0
+   first round        hold rounds to +2.36 ps, 22,709 nets routed again (18,304 for the cell-nets rule)
+                      markers 16,206, 1,264, 688, 30, 2, 2, 8, 0
+   second round       hold rounds -9.41 to +3.23 ps, 5,450 nets routed again (4,766 for the rule)
+                      markers 7,786, 644, 344, 7, 1, 1, 0
+   third round        hold rounds -16.95 to +3.15 ps, 4,381 nets routed again
+                      markers 5,287, 392, 190, 4, 1, 1, 0
+   fourth round       setup -17.2 to +2.4 ps at SS with its margin, hold 1.1 ps at FF, 5 swaps
+
+The routed picture that the final stage draws is equal byte for byte to
+``runs/images/cluster_routed.png`` (cluster-eco-9). The databases of that
+build were lost with their folder, so the two were compared by these
+figures and the picture, not by the databases.
