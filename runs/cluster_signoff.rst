@@ -618,3 +618,38 @@ them (top registers 429.1 to 496.1 ps, tile clock pins 291.3 to 305.6 ps, flat
 insertion 515.3 ps and skew 86.3 ps). The summary counts 1 of 13 steps as
 failed: the sign-off step, whose verdict is OPEN and not PASS.
 
+
+cluster-signoff-9
+-----------------
+
+``SIGNOFF_LEVELS=gsa_cluster SIGNOFF_TILE_RUN=build/signoff/gsa_tile
+flow/signoff_run.sh signoff`` (commit b9b4f96's flow, the step that ``make
+signoff-checks`` runs first) on the database of cluster-rebuild-1, with the
+tile's run folder of tile-signoff-9. The whole run took 46 minutes on 8 jobs,
+beside the project's scripts (cluster-checks-7), and ends as cluster-signoff-8
+did:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  slack        42 of 42 items passed, 95 s
+   PASS  clocks       16 of 16 items passed, 254 s
+   PASS  ir           2 of 2 items passed, 546 s
+   OPEN  lvs          6 of 7 items passed, 630 s
+         fail wells: 3088 n-wells reach no tap (fill every row) ... [open: tool: ...]
+   PASS  rtl          7 of 7 items passed, 1290 s
+   PASS  mutants      2 of 2 items passed, 1592 s
+   PASS  drc          3 of 3 items passed, 2774 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: cell_area_um2=4718.2 wire_length_um=5.8203e+05 power_mw=222.26 setup_slack_ns=0.012366
+            hold_slack_ns=0.003091 timed_endpoints=40904
+   SIGNOFF OPEN gsa_cluster (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna,
+                rebuilt, faults
+
+Every figure equals cluster-signoff-8's: setup +12.4 ps at SS
+(``g_pair[7].u_row_stage/bus_data_out[1]`` to ``u_tile[15]/cfg_data[1]``),
+hold +3.1 ps at FF, IR drop 1.04% (VDD) and 1.19% (VSS), port skew 24.2 ps
+for ``clk`` at SS, clock slew 57.0 ps at TT, mutants 29 of 30 and 19 of 20.
+The wells item was tried again and is unchanged with signoff 1.6d; its
+pending row now names this run.
