@@ -528,6 +528,52 @@ something is linked from the first column.
      - 0
      - second round stopped with DRT-1231
      - with clock wires kept and with them routed again alike; flow taken back at b2dee7b
+   * - `tile-rebuild-5 <tile_signoff.rst>`_
+     - b9b4f96
+     - tile's ECO, final stage and views again in a kept build folder, on the flow of b2dee7b
+     - +5.28 (ECO's own timing)
+     - 0
+     - +2.99 (ECO's own timing)
+     - 0
+     - 0 markers
+     - every ECO figure of tile-rebuild-2; 17 minutes to final, 4 for views
+   * - `tile-signoff-9 <tile_signoff.rst>`_
+     - b9b4f96
+     - tile, whole sign-off run on the tile of tile-rebuild-5
+     - +2.9
+     - 0
+     - +2.9 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed, every figure of tile-signoff-6; 19 minutes with 4 jobs
+   * - `cluster-rebuild-1 <cluster_route.rst>`_
+     - b9b4f96
+     - top from synthesis to the final stage on the views of tile-rebuild-5
+     - +2.4 (fourth round's own timing, less its margin +12.4)
+     - 0
+     - +1.1 (fourth round's own timing)
+     - 0
+     - 0 markers in every ECO round
+     - every figure of cluster-grt-5, cluster-route-4 and cluster-eco-6 to -9; 3 h 18 min
+   * - `drt-access-1 <cluster_route.rst>`_
+     - outside the repository
+     - probe of cluster-eco-10's DRT-1231 stops and a trial of its second round
+     - 
+     - 
+     - -2.93 (round's own timing)
+     - 
+     - 0 markers with 846 grid-contact nets routed again
+     - cause: kept wire meets the pin on a grid line that is a third-pass worker edge
+   * - `cluster-signoff-9 <cluster_signoff.rst>`_
+     - b9b4f96, database of cluster-rebuild-1
+     - top, ninth whole sign-off run: OPEN, 29 passed, lvs wells open ('tool:'), every figure as
+       cluster-signoff-8
+     - +12.4
+     - 0
+     - +3.1 (FF)
+     - 
+     - pass
+     - 4,718.2 um2 of top cells; 46 minutes with 8 jobs
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -617,6 +663,10 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - 975501c (run folders of cluster-signoff-8 and tile-signoff-6)
      - project scripts on the database of cluster-eco-9, as in cluster-checks-5
      - all 12 pass in 50 minutes with every figure of cluster-checks-5
+   * - `cluster-checks-7 <cluster_signoff.rst>`_
+     - b9b4f96 (run folders of cluster-signoff-9 and tile-signoff-9)
+     - project scripts on the database of cluster-rebuild-1
+     - all 12 pass in 70.5 minutes beside the sign-off run, with every figure of cluster-checks-6
    * - `hold-reference-1 <cluster_route.rst>`_
      - 2724211 (run folder of cluster-signoff-7)
      - OpenSTA on the signed-off top in function mode, at FF and at SS and FF together, with the

@@ -653,3 +653,34 @@ hold +3.1 ps at FF, IR drop 1.04% (VDD) and 1.19% (VSS), port skew 24.2 ps
 for ``clk`` at SS, clock slew 57.0 ps at TT, mutants 29 of 30 and 19 of 20.
 The wells item was tried again and is unchanged with signoff 1.6d; its
 pending row now names this run.
+
+cluster-checks-7
+----------------
+
+The scripts of ``flow/signoff_run.sh scripts`` (the steps of ``make
+signoff-checks`` after the sign-off run; commit b9b4f96) on the database of
+cluster-rebuild-1, with the run folders of cluster-signoff-9 and
+tile-signoff-9, started once that run's parasitics were written and run
+beside it. Every step passed, in 70.5 minutes:
+
+.. code-block:: text
+
+   flat-ss     PASS   6.2  flat timing at SS: setup WNS 9.4 ps, hold WNS 20.2 ps
+   flat-ff     PASS   6.5  flat timing at FF: setup WNS 411.5 ps, hold WNS 3.1 ps
+   boundary    PASS  18.6  51136 boundary slacks agree, worst 4.3 ps (SS hold u_tile[0]/cpl_beta[1]), limit 30 ps
+   clocks      PASS   9.9  clock targets met at every level and corner
+   slvt-tile   PASS   0.0  SLVT 1.47% of 27911 cells in gsa_tile, limit 28%
+   slvt-cluster PASS  0.1  SLVT 1.45% of 479036 cells in gsa_cluster, limit 28%
+   pins-tile   PASS   0.0  all checks passed on the tile's 6_final.odb
+   floorplan-check-cluster PASS 0.2  all checks passed on the top's 6_final.odb
+   tile-in-top PASS   1.5  gsa_tile in the top's 6_final.gds equals the tile's 6_final.gds on every layer
+   xcheck-cluster PASS 2.4 676 clk and 338 host_clk samples, 48 commands, 55 response words
+   scan-tile   PASS   0.3  8 chains, 2762 flops, 642 cycles, every scan flop of gsa_tile on a chain
+   scan-cluster PASS 24.7  9 chains, 49741 flops, 6447 cycles, every scan flop of gsa_cluster on a chain
+
+Every figure equals cluster-checks-6's, the clock report's rows among them
+(at SS: tile registers 175.6 to 235.6 ps, skew 60.0 ps; top registers 429.1
+to 496.1 ps; tile clock pins 291.3 to 305.6 ps, spread 14.3 ps; flat
+insertion 515.3 ps and skew 86.3 ps; at FF flat 363.3 ps and 87.0 ps). The
+steps took longer than cluster-checks-6's 50 minutes because they ran beside
+the sign-off run.

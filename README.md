@@ -16,17 +16,19 @@ interface*, both under `doc/`.
 **The tile is signed off; the top passes every check but one n-well item
 that the command cannot judge inside a hardened block.** The tile's whole
 sign-off run (tile-signoff-4, commit b96e210, repeated on rebuilt tiles as
-tile-signoff-5 and tile-signoff-6) ends in SIGNOFF PASS. The top was built
+tile-signoff-5, tile-signoff-6 and, on the present flow, tile-signoff-9)
+ends in SIGNOFF PASS. The top was built
 on the tile's views with its scan chains stitched through the top's own
 flops at both ends of the row, routed, and taken through four ECO rounds on
 its routed database: a clock edit with hold repair, leaf splits, later clock
 branches for the early top registers, and threshold swaps for setup
 (cluster-eco-6 to cluster-eco-9). Its whole sign-off run on that database
-(cluster-signoff-8, commit 975501c) ends in SIGNOFF OPEN: every check passes,
+(cluster-signoff-8, commit 975501c, repeated on the present flow's rebuild
+as cluster-signoff-9) ends in SIGNOFF OPEN: every check passes,
 setup at +12.4 ps and hold at +3.1 ps among them, and the wells item stays
 open in `signoff/pending` with a reason that starts with 'tool:'. The
-project's own checks on it (cluster-checks-6) pass, flat timing and the flat
-clock skew among them. A tile whose ECO keeps its clock wires also signed
+project's own checks on it (cluster-checks-6, repeated as cluster-checks-7)
+pass, flat timing and the flat clock skew among them. A tile whose ECO keeps its clock wires also signed
 off (tile-signoff-8, hold +3.7 ps), but it is not in the flow: the top on
 its views stopped in the second ECO round (cluster-eco-10). The RTL is
 frozen at commit f24e20c.
@@ -42,15 +44,19 @@ and the project's scripts on that database (cluster-checks-6), which repeated
 every figure of cluster-signoff-7 and cluster-checks-5 on the database before
 (built at 8a1c82d, record run of `runs/signoff.csv` at 4dc4e08). The two
 databases differ in two scan input buffers (cluster-eco-9). The mutant figures
-of the cluster are from f24e20c. make-signoff-1 (commit 2724211) rebuilt both
+of the cluster are from f24e20c. The present flow (commit b9b4f96, the flow
+of b2dee7b) rebuilt the tile from its ECO onward and the top from synthesis
+in a kept build folder (tile-rebuild-5, cluster-rebuild-1), and its runs on
+that build (tile-signoff-9, cluster-signoff-9, cluster-checks-7) repeated
+every figure of the table. make-signoff-1 (commit 2724211) rebuilt both
 levels from a clean clone to the databases of tile-signoff-6 and
 cluster-signoff-7 and repeated both verdicts, the top's setup, hold, IR and
 mutant figures and every script's figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks (27 in tile-signoff-6) | tile-signoff-4, tile-signoff-6 |
-| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks, equiv, rtl and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-8 |
+| SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks (27 in tile-signoff-6 and tile-signoff-9) | tile-signoff-4, tile-signoff-6, tile-signoff-9 |
+| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks, equiv, rtl and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-8, cluster-signoff-9 |
 | core clock at SS, tile | 1.0 GHz | met, setup +2.9 ps | tile-signoff-4 |
 | hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
 | core clock at SS, top | 1.0 GHz | met, setup +12.4 ps, `g_pair[7].u_row_stage/bus_data_out[1]` to `u_tile[15]/cfg_data[1]` | cluster-signoff-8 |
@@ -94,7 +100,9 @@ the four-state simulation and the scan shift simulations; and `make signoff`
 from a clean clone, which rebuilt every database of both levels equal to the
 ones then signed off (tile-signoff-6, cluster-signoff-7) and repeated both
 sign-off runs and all the scripts with the same results (make-signoff-1,
-commit 2724211).
+commit 2724211). The present flow repeated the tile's sign-off run and the top's sign-off run
+and scripts on a rebuild in a kept build folder (tile-signoff-9,
+cluster-signoff-9, cluster-checks-7, commit b9b4f96).
 
 Open:
 
@@ -157,26 +165,36 @@ Open:
   The first cure does not hold on every database: the top built on the
   views of the tile that keeps clock wires stopped with DRT-1231 on a flop's
   scan enable in its second round, with this rule set, whether the round
-  routed clock nets again or kept them (cluster-eco-10).
+  routed clock nets again or kept them (cluster-eco-10). A probe of those
+  stops (drt-access-1) found the cause: in both, a kept wire meets the
+  failing pin's M2 shape exactly on a line of the global-route grid that is
+  an edge of the router's third-pass workers, with every access point of the
+  pin on the other side of the line. A trial of that second round that
+  also routed again the 846 nets with such a contact routed clean, on a
+  copy of the script outside the repository. That rule is not yet in the
+  flow; with it, the tile that keeps clock wires could come back.
 - The routed trunk: the longer trunk nets run partly on M4, outside the clock
   layer range. The global router's iterations that remove overflow put them
   there; its first pass kept them on M6 (trunk-layers-1). A trunk kept on M6
   and M7 needs a new top and was not tried.
-- The build folder was lost with the machine, and the present flow was not
-  rebuilt after commit b2dee7b. From an empty build folder the flow of the
-  tile that keeps clock wires (commit 31d2afd) built and signed off that
-  tile in 93 minutes (tile-rebuild-4, tile-signoff-8) and took the top to
-  its second ECO round, 3 hours 27 minutes from the start to that stop
-  (cluster-eco-10).
-- `make signoff` from a clean clone has not run on the present flow. The
-  top's present database (commit 410af4b) was built in a kept build folder,
-  whose content stamps ran the first and fourth ECO rounds and the final
-  stage again (cluster-eco-9); the other stages' inputs are those of
-  make-signoff-1. Since then the stages' content stamps list more inputs
-  (commits 06b4c4e, 73954db), and the top's first and second ECO rounds
-  share their parasitic splice and leaf splits in procedures (commit
-  f7609bf), which gave byte-identical files against the code before on
-  kept inputs in probes, not in a build of both rounds.
+- `make signoff` from a clean clone has not run on the present flow, whose
+  last whole run from an empty folder is make-signoff-1 (commit 2724211).
+  The present flow (commit b9b4f96) ran in a kept build folder instead, by
+  the same steps (`flow/signoff_run.sh build`, then the sign-off run and the
+  scripts): the content stamps kept the tile's stages up to its detailed
+  route, which the flow of tile-rebuild-4 had built from an empty folder
+  with the same scripts, and ran the tile's ECO, final stage and views and
+  every stage of the top again. The tile and top came out with every figure
+  of the signed-off builds (tile-rebuild-5, cluster-rebuild-1), and the
+  sign-off runs and scripts repeated theirs (tile-signoff-9,
+  cluster-signoff-9, cluster-checks-7). The tile's ECO to its views took
+  21 minutes, the top 3 hours 18 minutes, the top's sign-off run 46 and the
+  scripts about an hour beside it. The databases of the signed-off builds
+  were lost with their folder, so the comparison is by figures and by the
+  top's routed picture, which came out byte-identical, not by databases.
+  This build is the first of both ECO rounds on their shared procedures
+  (commit f7609bf) and on the stamps that list the tile's views and the
+  constraints (commits 06b4c4e, 73954db).
 - The top's records before cluster-grt-5 stand on databases that are no
   longer kept.
 
