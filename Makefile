@@ -30,7 +30,7 @@ TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb constraints/gsa_tile.sdc flow/gsa_
 	flow/gsa_tile/clock_repair.tcl
 TILE_HOLD_INPUTS = $(TILE_RESULTS)/4_1_cts.odb constraints/gsa_tile.sdc flow/gsa_tile/clock.tcl flow/gsa_tile/hold.tcl
 TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb constraints/gsa_tile.sdc flow/gsa_tile/global_route.tcl
-TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb flow/lib/eco_parasitics.tcl flow/lib/eco_$(TILE_ECO).tcl \
+TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb flow/lib/eco_parasitics.tcl flow/lib/eco_$(TILE_ECO).tcl flow/lib/grid_contacts.tcl \
 	flow/gsa_tile/global_route.tcl constraints/gsa_tile.sdc
 TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb constraints/gsa_tile.sdc
 TILE_VIEWS_INPUTS = $(TILE_RESULTS)/6_final.odb constraints/gsa_tile.sdc flow/gsa_tile/views.tcl

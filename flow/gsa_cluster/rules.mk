@@ -84,13 +84,13 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb constraints/gsa_cluster.sdc $(
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/5_1_grt.odb constraints/gsa_cluster.sdc
 CLUSTER_ECO_INPUTS = $(CLUSTER_RESULTS)/5_3_fillcell.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,eco_names.tcl eco_clock.tcl eco_tree.tcl eco_split.tcl clock_arrival.tcl global_route.tcl cell_names.tcl) \
-  $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
+  $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl eco_route.tcl grid_contacts.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO2_INPUTS = $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,eco_leaves.tcl eco_split.tcl cell_names.tcl) \
-  $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
+  $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl grid_contacts.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,eco_early.tcl eco_cell_names.tcl cell_names.tcl) \
-  $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl eco_splice.tcl spef_merge.py)
+  $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl grid_contacts.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO4_INPUTS = $(CLUSTER_ECO3)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(CLUSTER_FLOW)/eco_margin.sdc $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb constraints/gsa_cluster.sdc $(CLUSTER_TILE_GDS) $(CLUSTER_VIEW_FILES) \
