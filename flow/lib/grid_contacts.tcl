@@ -90,6 +90,9 @@ proc net_m2_boxes {wire} {
       set item [$shape cget -shape]
       if {[$item isVia]} {
         set via [$item getTechVia]
+        if {$via eq "NULL"} {
+          set via [$item getVia]
+        }
         if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
       } elseif {[[$item getTechLayer] getName] ne "M2"} {
         continue
