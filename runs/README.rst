@@ -574,6 +574,24 @@ something is linked from the first column.
      - 
      - pass
      - 4,718.2 um2 of top cells; 46 minutes with 8 jobs
+   * - `tile-rebuild-6 <tile_signoff.rst>`_
+     - 91a4998
+     - tile from an empty build folder, synthesis to views, ECO keeping clock wires
+     - +5.28 (ECO's own timing)
+     - 0
+     - +2.99 (ECO's own timing)
+     - 0
+     - 0 markers
+     - every ECO figure of tile-rebuild-4; 84 minutes to final, 4 for views
+   * - `tile-signoff-10 <tile_signoff.rst>`_
+     - 91a4998
+     - tile, whole sign-off run on the tile of tile-rebuild-6
+     - +3.6
+     - 0
+     - +3.7 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed, every figure of tile-signoff-8; 20 minutes with 4 jobs
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -663,3 +663,51 @@ insertion 210.8 ps at the registers' mean, skew 60.0 ps, port skew 35.2 ps,
 clock slew 32.4 ps, IR drop 0.240%, 3.457 mW. The present flow thus builds the
 signed-off tile again. The mutants check judged mutant 5 a survivor, as in
 tile-signoff-5, -6 and -8.
+
+tile-rebuild-6
+--------------
+
+The flow of commit cc823e1, whose tile ECO again keeps the clock wires over
+changed cells (the rule of tile-rebuild-3 and tile-rebuild-4), from an empty
+build folder on commit 91a4998, on four threads: synthesis to the detailed
+route in 67 minutes, the ECO and final stage in 17 and the three views in 4.
+The grid-contact rule of the same commit is set for the top alone, so the
+tile's ECO does not use it:
+
+.. code-block:: text
+
+   ECO before / after repair      setup -11.34 / +5.28 ps, hold -10.05 / +2.99 ps
+   ECO                            136 halo inputs with a delay cell
+   eco: 927 nets to route again, 511 of them only for lying over changed cells
+   ECO detailed route, markers    3,766, 132, 62, 4, 4, 0
+
+These are tile-rebuild-4's figures, and the views' SDC takes its port budgets
+from ``u_control.lane_target[50]`` as there. The routed picture
+(``runs/images/tile_routed.png``) is equal byte for byte to the one that
+tile-rebuild-4 drew.
+
+tile-signoff-10
+---------------
+
+The whole command on the tile of tile-rebuild-6 (commit 91a4998), 20 minutes
+with 4 jobs, beside the top's synthesis, placement, tree and global route:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 94 s
+   PASS  clocks       10 of 10 items passed, 472 s
+   PASS  ir           2 of 2 items passed, 832 s
+   PASS  drc          3 of 3 items passed, 995 s
+   PASS  mutants      2 of 2 items passed, 1162 s
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 5 (all): rtl/lib/gsa_clock_gate.sv:8: g_lane[0].u_generator.u_gate.test_enable stuck at 1 at pin SE of u_sum_gate.u_icg
+         note: survivor 8 (all): rtl/tile/gsa_tile_halo.sv:16: reset stuck at 0 as the condition of 'halo <= '0;', in the logic of u_east.halo
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.591e+05 power_mw=3.4577
+            setup_slack_ns=0.003648 hold_slack_ns=0.003671 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every timing, clock, IR and power figure equals tile-signoff-8: setup +3.65 ps,
+hold +3.67 ps, clock insertion 210.9 ps at the registers' mean, skew 60.1 ps,
+port skew 35.3 ps, clock slew 32.9 ps, IR drop 0.241%, 3.458 mW. The mutants
+check kept the same two survivors.
