@@ -138,14 +138,10 @@ export CLOCK_SINK_SLEW = 60
 export ECO_HOLD_ROUNDS = 3
 # every signal net of a cell with a net to route again is routed again (eco_route.tcl)
 export ECO_REROUTE_CELL_NETS = 1
-# Clock nets with wires over changed cells are routed again too, as in every top build on
-# record; the fourth round times them again. The tile keeps its clock wires.
-export ECO_COVER_CLOCK_NETS = 1
-# Kept nets whose wiring meets one of their pins' M2 shapes on a global-route grid line are
-# routed again (eco_route.tcl). The second round on the views of the tile that keeps its
-# clock wires stopped with DRT-1231 at such a contact, with clock nets routed again or kept
-# (cluster-eco-10, drt-access-1).
-export ECO_REROUTE_GRID_CONTACTS = 1
+# ECO_REROUTE_GRID_CONTACTS (eco_route.tcl) stays unset. On the views of the tile that keeps
+# its clock wires it routed every round clean, but that top missed hold at FF by 0.7 ps at
+# an SRAM's write enable (cluster-rebuild-2, cluster-signoff-10), so the flow builds the
+# signed-off tile and top without it.
 # the setup repair removes no buffer, since the merge of two nets' global routes that a removal
 # makes stopped the third round with GRT-0703 (eco_route.tcl)
 export ECO_KEEP_BUFFERS = 1

@@ -181,14 +181,6 @@ dict for {name pins} [net_pins $block] {
 # again too. With wires in the database, the router's first three passes keep every net
 # that has them as it is, and the new pins then meet those wires as spacing markers.
 # Cells count with 50 nm around them, in bins of 2 um.
-# Clock nets keep their wires under this rule: the repair's last timing comes before the
-# route, so a clock net routed again here is not timed again. At the tile this rule had
-# rerouted 58 of the 386 clock nets, and the leaf of sign-off's worst hold endpoint then
-# reached its flop 1.7 ps later (eco-hold-3); with clock nets kept, the same ECO routed
-# without a marker and changed no clock wire (eco-hold-4). A clock net whose own pins
-# change is still routed again, by the rule above. ECO_COVER_CLOCK_NETS routes clock nets
-# again under this rule as well, for a level whose later rounds time the routed clock
-# nets again, as the top's fourth round does.
 set margin 50
 set bin 2000
 foreach inst [$block getInsts] {
@@ -208,7 +200,6 @@ set covering 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$net isSpecial] || [dict exists $routing [$net getName]]} continue
-  if {[$net getSigType] eq "CLOCK" && ![info exists ::env(ECO_COVER_CLOCK_NETS)]} continue
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set over 0
@@ -274,7 +265,8 @@ if {[info exists ::env(ECO_REROUTE_CELL_NETS)]} {
 # holds such a contact but none of the pin's access points stops with DRT-1231. In both
 # stopped rounds of cluster-eco-10 the kept wire of the failing pin met its M2 shape exactly
 # on such a line, an edge of the third pass's workers, with every access point of the pin
-# on the other side (drt-access-1).
+# on the other side (drt-access-1). With this rule every round of that top routed clean
+# (cluster-rebuild-2).
 if {[info exists ::env(ECO_REROUTE_GRID_CONTACTS)]} {
   source [file join [file dirname [file normalize [info script]]] grid_contacts.tcl]
   set contacts [grid_contact_nets $block $routing]
