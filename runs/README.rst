@@ -592,6 +592,25 @@ something is linked from the first column.
      - 
      - pass
      - SIGNOFF PASS, 27 passed, every figure of tile-signoff-8; 20 minutes with 4 jobs
+   * - `cluster-rebuild-2 <cluster_route.rst>`_
+     - 91a4998
+     - top from an empty build folder on the views of tile-rebuild-6, with the grid-contact rule
+     - +3.2 (fourth round's own timing, less its margin +13.2)
+     - 0
+     - -2.7 (fourth round's own timing, with its 2 ps margin)
+     - 0
+     - 0 markers in every ECO round
+     - 167, 819 and 895 grid-contact nets routed again; 3 h 4 min
+   * - `cluster-signoff-10 <cluster_signoff.rst>`_
+     - 91a4998, database of cluster-rebuild-2
+     - top, tenth whole sign-off run: FAIL, 27 passed, slack (hold) and ir failed, lvs wells open
+       ('tool:')
+     - +13.2
+     - 0
+     - -0.7 (FF)
+     - 
+     - pass
+     - VSS drop 1.57%; 38 minutes with 12 jobs; flow taken back at 122ebd7
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -803,3 +803,51 @@ The routed picture that the final stage draws is equal byte for byte to
 ``runs/images/cluster_routed.png`` (cluster-eco-9). The databases of that
 build were lost with their folder, so the two were compared by these
 figures and the picture, not by the databases.
+
+cluster-rebuild-2
+-----------------
+
+The top built from an empty build folder on the views of tile-rebuild-6, by
+``flow/signoff_run.sh build`` on commit 91a4998. Its ECO rounds route again
+clock nets over changed cells (``ECO_COVER_CLOCK_NETS``), as every top build
+did, and every kept net whose wiring meets one of its pins' M2 shapes in a
+strip that holds a line of the global-route grid
+(``ECO_REROUTE_GRID_CONTACTS``, the cause that drt-access-1 found). Up to
+the second round this is the build of cluster-eco-10, which stopped there.
+Stage times in minutes:
+
+.. code-block:: text
+
+   synthesis to tree  8.3    global route  26.0    detailed route  44.7
+   ECO rounds         36.6, 30.2, 32.0 and 1.3    final stage  5.1
+
+The global route repeated cluster-eco-10's (591 hold buffers, no overflow,
+657,107 um), and the first round's repair and its cell-nets rule did as that
+build's rerun with clock nets routed again. Every round then routed to no
+marker, the second past the third pass where cluster-eco-10 stopped twice:
+
+.. code-block:: text
+
+   detailed route     markers 13,162, 1,686, 1,195, 6, 0
+   first round        hold rounds -8.03 to -1.36 ps, 20,568 nets routed again
+                      (16,551 for the cell-nets rule, 167 for grid contacts)
+                      markers 15,791, 1,263, 682, 34, 5, 5, 0
+   second round       six leaf splits, hold rounds -11.09 to -2.93 ps, 4,847 nets routed again
+                      (3,709 for the cell-nets rule, 819 for grid contacts)
+                      markers 7,749, 666, 334, 0
+   third round        four later clock branches, hold -3.01 ps in every round, 3,034 nets routed again
+                      (1,915 for the cell-nets rule, 895 for grid contacts)
+                      markers 5,454, 440, 169, 2, 1, 1, 0
+   fourth round       setup -3.9 to +3.2 ps at SS with its 10 ps margin, hold -2.7 ps at FF
+                      with its 2 ps margin, one swap
+
+The third round's hold repair left one endpoint short in its own timing, the
+write enable of an SRAM of column 0 in row pair 2
+(``g_pair[2].g_column[0].u_column/g_ram[0].u_ram.u_ram/we_in``, -3.01 ps).
+The resizer reported it met after each pass without changing a cell, so
+the round's later passes read the same figure. The fourth round found no
+slower flavour on that path that kept setup, so the top leaves the flow
+about 0.7 ps short of hold at FF by that round's own timing, which
+cluster-signoff-10 confirmed. The routed picture of this top:
+
+.. image:: images/cluster_rebuild2_routed.png

@@ -684,3 +684,61 @@ to 496.1 ps; tile clock pins 291.3 to 305.6 ps, spread 14.3 ps; flat
 insertion 515.3 ps and skew 86.3 ps; at FF flat 363.3 ps and 87.0 ps). The
 steps took longer than cluster-checks-6's 50 minutes because they ran beside
 the sign-off run.
+
+cluster-signoff-10
+------------------
+
+The whole command on the top of cluster-rebuild-2 (commit 91a4998, the tile
+run of tile-signoff-10), 38 minutes with 12 jobs:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 169 s
+         fail hold/func/FF: -0.000673 ns (at least 0), g_pair[2].g_column[0].u_column/g_ram[0].write$_SDFF_PP0_/QN
+              to g_pair[2].g_column[0].u_column/g_ram[0].u_ram.u_ram/we_in; 1 of 20348 endpoints miss
+         fail hold/shift/FF: -0.000673 ns (at least 0), the same endpoint
+   FAIL  ir           1 of 2 items passed, 673 s
+         fail drop/VSS: 1.5651 % (at most 1.5), 11 mV at clkbuf_4_14_0_clk_column_12_net (855.576, 151.74)
+   OPEN  lvs          6 of 7 items passed, 888 s
+         fail wells: 3088 n-wells reach no tap (fill every row) ... [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1408 s
+   PASS  drc          3 of 3 items passed, 2258 s
+   figures: cell_area_um2=4712.8 wire_length_um=5.8155e+05 power_mw=222.28 setup_slack_ns=0.013184
+            hold_slack_ns=-0.000673
+   SIGNOFF FAIL gsa_cluster (not signed off): 27 passed; failed: ir, slack; open: lvs; not applicable: frozen,
+                antenna, rebuilt, faults
+
+Against cluster-signoff-9 on the signed-off top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster-signoff-9
+     - cluster-signoff-10
+   * - setup at SS
+     - +12.4 ps
+     - +13.2 ps
+   * - hold at FF
+     - +3.1 ps (an SRAM chip enable)
+     - -0.7 ps (an SRAM write enable)
+   * - IR drop, VDD and VSS
+     - 1.04% and 1.19%
+     - 1.07% and 1.57%
+   * - port skew for ``clk`` at SS
+     - 24.2 ps
+     - 32.3 ps
+   * - cells of the top
+     - 4,718.2 um2
+     - 4,712.8 um2
+
+The hold miss is the endpoint that the third ECO round of cluster-rebuild-2
+left at -3.0 ps in its own timing, the SRAM's 50 ps hold requirement read
+with the round's 2 ps margin taken off. The VSS peak lies under two clock
+buffers of column 12 (``clkbuf_4_14_0`` and ``clkbuf_4_15_0``) that stand
+side by side at the end of a row; only eight cells read over 8.33 mV, the
+signed-off top's peak. Neither miss was repaired, because no scripted stage
+could be added and signed off in the session; the flow went back to the
+signed-off tile and top instead (commit 122ebd7). The wells item was tried
+again and is unchanged with signoff 1.6d. The project's scripts were not run
+on this top.

@@ -682,9 +682,8 @@ tile's ECO does not use it:
    ECO detailed route, markers    3,766, 132, 62, 4, 4, 0
 
 These are tile-rebuild-4's figures, and the views' SDC takes its port budgets
-from ``u_control.lane_target[50]`` as there. The routed picture
-(``runs/images/tile_routed.png``) is equal byte for byte to the one that
-tile-rebuild-4 drew.
+from ``u_control.lane_target[50]`` as there. The routed picture is equal
+byte for byte to the one that tile-rebuild-4 drew (commit c97fd9e).
 
 tile-signoff-10
 ---------------
@@ -711,3 +710,9 @@ Every timing, clock, IR and power figure equals tile-signoff-8: setup +3.65 ps,
 hold +3.67 ps, clock insertion 210.9 ps at the registers' mean, skew 60.1 ps,
 port skew 35.3 ps, clock slew 32.9 ps, IR drop 0.241%, 3.458 mW. The mutants
 check kept the same two survivors.
+
+The top built on this tile's views (cluster-rebuild-2) routed every ECO
+round clean but missed hold at FF by 0.7 ps in its sign-off run
+(cluster-signoff-10), so the flow went back to the ECO route that builds
+the tile of tile-signoff-9 (commit 122ebd7). This record, like
+tile-signoff-8, stands for a tile that the present flow does not build.

@@ -16,22 +16,27 @@ interface*, both under `doc/`.
 **The tile is signed off; the top passes every check but one n-well item
 that the command cannot judge inside a hardened block.** The tile's whole
 sign-off run (tile-signoff-4, commit b96e210, repeated on rebuilt tiles as
-tile-signoff-5, tile-signoff-6 and, on the present flow, tile-signoff-9)
+tile-signoff-5, tile-signoff-6 and, on the flow of b9b4f96, tile-signoff-9)
 ends in SIGNOFF PASS. The top was built
 on the tile's views with its scan chains stitched through the top's own
 flops at both ends of the row, routed, and taken through four ECO rounds on
 its routed database: a clock edit with hold repair, leaf splits, later clock
 branches for the early top registers, and threshold swaps for setup
 (cluster-eco-6 to cluster-eco-9). Its whole sign-off run on that database
-(cluster-signoff-8, commit 975501c, repeated on the present flow's rebuild
+(cluster-signoff-8, commit 975501c, repeated on that flow's rebuild
 as cluster-signoff-9) ends in SIGNOFF OPEN: every check passes,
 setup at +12.4 ps and hold at +3.1 ps among them, and the wells item stays
 open in `signoff/pending` with a reason that starts with 'tool:'. The
 project's own checks on it (cluster-checks-6, repeated as cluster-checks-7)
-pass, flat timing and the flat clock skew among them. A tile whose ECO keeps its clock wires also signed
-off (tile-signoff-8, hold +3.7 ps), but it is not in the flow: the top on
-its views stopped in the second ECO round (cluster-eco-10). The RTL is
-frozen at commit f24e20c.
+pass, flat timing and the flat clock skew among them. A tile whose ECO keeps
+its clock wires also signs off (tile-signoff-8, and tile-signoff-10 from an
+empty build folder, hold +3.7 ps), but it is not in the flow. A top on its
+views stopped in the second ECO round (cluster-eco-10). A second top, with
+a rule that routes again the kept nets whose wires meet a pin on a
+global-route grid line, routed every round clean (cluster-rebuild-2), but
+its sign-off run failed on hold at FF by 0.7 ps at one SRAM write enable and on the VSS
+drop, 1.57% against 1.5% (cluster-signoff-10). The RTL is frozen at commit
+f24e20c.
 
 ## Targets and results
 
@@ -44,11 +49,13 @@ and the project's scripts on that database (cluster-checks-6), which repeated
 every figure of cluster-signoff-7 and cluster-checks-5 on the database before
 (built at 8a1c82d, record run of `runs/signoff.csv` at 4dc4e08). The two
 databases differ in two scan input buffers (cluster-eco-9). The mutant figures
-of the cluster are from f24e20c. The present flow (commit b9b4f96, the flow
+of the cluster are from f24e20c. The flow of commit b9b4f96 (the flow
 of b2dee7b) rebuilt the tile from its ECO onward and the top from synthesis
 in a kept build folder (tile-rebuild-5, cluster-rebuild-1), and its runs on
 that build (tile-signoff-9, cluster-signoff-9, cluster-checks-7) repeated
-every figure of the table. make-signoff-1 (commit 2724211) rebuilt both
+every figure of the table. The tile that keeps its clock wires and the top
+on its views (tile-signoff-10, cluster-signoff-10, commit 91a4998) are not
+in the table, since the present flow does not build them. make-signoff-1 (commit 2724211) rebuilt both
 levels from a clean clone to the databases of tile-signoff-6 and
 cluster-signoff-7 and repeated both verdicts, the top's setup, hold, IR and
 mutant figures and every script's figure.
@@ -100,7 +107,7 @@ the four-state simulation and the scan shift simulations; and `make signoff`
 from a clean clone, which rebuilt every database of both levels equal to the
 ones then signed off (tile-signoff-6, cluster-signoff-7) and repeated both
 sign-off runs and all the scripts with the same results (make-signoff-1,
-commit 2724211). The present flow repeated the tile's sign-off run and the top's sign-off run
+commit 2724211). The flow of b9b4f96 repeated the tile's sign-off run and the top's sign-off run
 and scripts on a rebuild in a kept build folder (tile-signoff-9,
 cluster-signoff-9, cluster-checks-7, commit b9b4f96).
 
@@ -110,7 +117,7 @@ Open:
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
   cluster-signoff-5, in cluster-signoff-7, in make-signoff-1 and in
-  cluster-signoff-8 (signoff 1.6d) and is unchanged. The own check
+  cluster-signoff-8 to cluster-signoff-10 (signoff 1.6d) and is unchanged. The own check
   `scripts/layout/tile_in_top.py` stands in and finds the tile cell in the
   top's GDS equal to the tile's signed-off GDS on every layer, 16 copies
   placed (cluster-checks-6).
@@ -147,11 +154,15 @@ Open:
   clock net's wires routed clean and read hold +3.67 ps at the tile, the rest
   of the gap lying in the routes of changed nets (eco-hold-4). In the flow
   (commit 944fda1) it rebuilt the tile, which signed off with hold +3.7 ps
-  (tile-signoff-7, and tile-signoff-8 from an empty build folder), but the
-  top built on that tile's views stopped in its second ECO round
-  (cluster-eco-10, next item), so the flow went back to the rule that
-  routes clock nets again (commit b2dee7b) and builds the signed-off tile
-  and top.
+  (tile-signoff-7, and tile-signoff-8 and tile-signoff-10 from an empty
+  build folder). The tops built on that tile's views have not signed off:
+  the first stopped in its second ECO round (cluster-eco-10, next item),
+  and the second, with the grid-contact rule, missed hold at FF by 0.7 ps
+  at the write enable of one SRAM (cluster-signoff-10). Its third round's
+  repair read that endpoint at -3.0 ps after each pass and changed no cell,
+  and its fourth round found no slower flavour on the path that kept setup.
+  The flow therefore routes clock nets again at both levels (commits
+  b2dee7b, 122ebd7) and builds the signed-off tile and top.
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
@@ -169,17 +180,33 @@ Open:
   stops (drt-access-1) found the cause: in both, a kept wire meets the
   failing pin's M2 shape exactly on a line of the global-route grid that is
   an edge of the router's third-pass workers, with every access point of the
-  pin on the other side of the line. A trial of that second round that
-  also routed again the 846 nets with such a contact routed clean, on a
-  copy of the script outside the repository. That rule is not yet in the
-  flow; with it, the tile that keeps clock wires could come back.
+  pin on the other side of the line. The rule that routes such nets again
+  is in the ECO route (`ECO_REROUTE_GRID_CONTACTS`, commit cc823e1, with a
+  unit test in `tests/test_grid_contacts.py`). On the views of the tile that
+  keeps clock wires it routed every round of the top clean, adding 167, 819
+  and 895 nets to the three rounds (cluster-rebuild-2). No level sets it in
+  the present flow, because that top did not sign off (previous item), and
+  the cell-nets rule stays, since no run has shown that the grid rule alone
+  suffices.
+- The rule that routes again the nets whose wires lie over changed cells
+  counts M2 wires and the kit's V1 and V2 vias, but not vias that the
+  router makes for a block (such as those of a non-default rule). The
+  grid-contact rule counts both. Whether any routed database holds such
+  vias on a kept net was not looked at.
+- The VSS drop of the top of cluster-rebuild-2 peaked at 1.57% under two
+  column-12 clock buffers placed side by side at the end of a row, where the
+  signed-off top peaks at 1.19%. The cause was not looked into, since that
+  top is not in the flow.
 - The routed trunk: the longer trunk nets run partly on M4, outside the clock
   layer range. The global router's iterations that remove overflow put them
   there; its first pass kept them on M6 (trunk-layers-1). A trunk kept on M6
   and M7 needs a new top and was not tried.
 - `make signoff` from a clean clone has not run on the present flow, whose
   last whole run from an empty folder is make-signoff-1 (commit 2724211).
-  The present flow (commit b9b4f96) ran in a kept build folder instead, by
+  The present flow (commit 122ebd7) differs from that of b9b4f96 only by the
+  grid-contact rule, which no level sets, and by that rule's file in the
+  ECO stages' content stamps; it was not run itself.
+  The flow of b9b4f96 ran in a kept build folder, by
   the same steps (`flow/signoff_run.sh build`, then the sign-off run and the
   scripts): the content stamps kept the tile's stages up to its detailed
   route, which the flow of tile-rebuild-4 had built from an empty folder
