@@ -81,6 +81,7 @@ set_false_path -hold -from [get_ports {rst_n host_rst_n}]
 set core_synchronizers [get_cells {
   u_host_if.u_host_request_sync.stage1*
   u_host_if.u_host_acknowledge_sync.stage1*
+  u_host_if.u_status_taken_sync.stage1*
   u_host_if.u_in_fifo.u_write_pointer_sync.stage1*
   u_host_if.u_out_fifo.u_read_pointer_sync.stage1*
 }]
@@ -105,10 +106,11 @@ set_false_path -hold -from [get_clocks clk] -to $host_synchronizers
 
 # command words, read once the synchronized write pointer has passed them
 set_max_delay 1000 -ignore_clock_latency -from $command_words -to [get_clocks clk]
-# command words are held while they are read, no hold check
+# A word's clock gate opens only on a push to that word, also during a reset, so a
+# word is held while it is read and has no hold check.
 set_false_path -hold -from $command_words -to [get_clocks clk]
 
 # response words, read once the synchronized write pointer has passed them
 set_max_delay 1000 -ignore_clock_latency -from $response_words -to [get_clocks host_clk]
-# response words are held while they are read, no hold check
+# held while read, as the command words are
 set_false_path -hold -from $response_words -to [get_clocks host_clk]

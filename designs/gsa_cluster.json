@@ -74,7 +74,8 @@
       "+test=reset_phase +host_phase_ns=0.37 +seed=3",
       "+test=reset_phase +host_phase_ns=1.29 +seed=8",
       "+test=case +case=bound",
-      "+test=case +case=wrap"
+      "+test=case +case=wrap",
+      "+test=host_reset_phase +host_phase_ns=0.83 +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -84,8 +84,9 @@ from = [
   "u_host_if.host_acknowledge",
   "u_host_if.core_request",
   "u_host_if.core_acknowledge",
+  "u_host_if.status_taken_host",
 ]
-reason = "FIFO pointers cross in Gray code, one bit changing per step, and the binary pointer's top bit is the Gray code's top bit, which synthesis keeps in one register; each reset request and acknowledge is a level held until the other side answers"
+reason = "FIFO pointers cross in Gray code, one bit changing per step, and the binary pointer's top bit is the Gray code's top bit, which synthesis keeps in one register; each reset request and acknowledge is a level held until the other side answers; the status-taken toggle changes once per status word, and the core side reads it only while no other status word is outstanding"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,7 +96,7 @@ reason = "a FIFO word is written before the Gray write pointer that passes it, a
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
-reason = "both resets are asserted asynchronously and released through a reset synchronizer in each domain that uses them"
+reason = "both resets are asserted asynchronously and released through a reset synchronizer in each domain that uses them; the registers that a reset clears take its assertion from that synchronizer, and every other register sees it only through two more flops in its own domain, so that it steps whole on a clock edge at any phase of the assertion"
 
 [[inserted]]
 hold = { scan_en = 0, "u_tile[0]/scan_in" = 0 }

@@ -14,6 +14,8 @@ package gsa_bench_pkg;
     int pause_after = -1;
     bit executes = 1;
     bit interrupted = 0;
+    // a second accepted value for each response word, where the outcome is open
+    word_t others[$];
   endclass
 
   class host_expect;
@@ -22,6 +24,9 @@ package gsa_bench_pkg;
     bit droppable = 0;
     bit status_in_anneal = 0;
     bit clears_reset_flag = 0;
+    // a status word whose causes and reset flag come back if a host reset drops it
+    bit restores = 0;
+    word_t others[$];
     int unsigned total_sweeps = 0;
     int unsigned last_entry = 0;
   endclass
@@ -48,6 +53,7 @@ package gsa_bench_pkg;
 
     host_expect expect_q[$];
     word_t rx_words[$];
+    word_t last_response[$];
     int rx_length = 0;
     int padded_responses = 0;
     int reset_responses = 0;
@@ -129,7 +135,9 @@ package gsa_bench_pkg;
         fail($sformatf("model gives result %0d for %s, the test expects %0d", response[0][39:32], packet.name, packet.expected_result));
       expectation = new();
       expectation.words = response;
+      expectation.others = packet.others;
       expectation.name = packet.name;
+      expectation.restores = response[0][63:56] == OP_READ_STATUS && response[0][39:32] == RESULT_OK;
       if (in_anneal && response[0][63:56] == OP_READ_STATUS && response[0][39:32] == RESULT_OK) begin
         expectation.status_in_anneal = 1;
         expectation.total_sweeps = model.total_sweeps();
@@ -194,13 +202,17 @@ package gsa_bench_pkg;
         if (status && w == 1)
           match = same_status(words[w], expectation, busy);
         else
-          match = words[w] == expectation.words[w];
+          match = words[w] == expectation.words[w] || (w < expectation.others.size() && words[w] == expectation.others[w]);
       if (!match) begin
         for (int w = 0; w < words.size() || w < expectation.words.size(); w++)
-          if (w >= words.size() || w >= expectation.words.size() || words[w] != expectation.words[w])
+          if (w < expectation.others.size() && w < words.size() && expectation.others[w] != expectation.words[w]) begin
+            if (words[w] != expectation.words[w] && words[w] != expectation.others[w])
+              $display("  word %0d: design %h model %h or %h", w, words[w], expectation.words[w], expectation.others[w]);
+          end else if (w >= words.size() || w >= expectation.words.size() || words[w] != expectation.words[w]) begin
             $display("  word %0d: design %h model %h", w,
                      (w < words.size()) ? words[w] : 64'hx,
                      (w < expectation.words.size()) ? expectation.words[w] : 64'hx);
+          end
         fail($sformatf("response to %s differs from the model", expectation.name));
       end
     endfunction
@@ -259,6 +271,7 @@ package gsa_bench_pkg;
           compare_padded(words, expectation);
         else
           compare_exact(words, expectation, busy);
+        last_response = words;
         if (expectation.clears_reset_flag)
           model.reset_flag = 0;
         if (words[0][39:32] == RESULT_RESET)
@@ -291,19 +304,27 @@ package gsa_bench_pkg;
       core_ready_fell = 0;
       if (tx_index > 0 && tx_queue.size() != 0)
         tx_queue[0].interrupted = 1;
-      foreach (expect_q[i])
+      foreach (expect_q[i]) begin
         expect_q[i].droppable = 1;
+        expect_q[i].restores = 0;
+      end
       must_pad = rx_words.size() > 0 && rx_words.size() + 8 < rx_length + 1;
       model.core_reset();
       model.reset_response(response);
       reset_status = new();
       reset_status.words = response;
       reset_status.name = "core reset";
+      reset_status.restores = 1;
       expect_q.push_back(reset_status);
     endfunction
 
-    // host_rst_n fell: the host side starts afresh
+    // host_rst_n fell: the host side starts afresh, and status words that it drops report again
     function void host_reset();
+      foreach (expect_q[i])
+        if (expect_q[i].restores) begin
+          model.causes |= expect_q[i].words[1][13:8];
+          model.reset_flag |= expect_q[i].words[1][4];
+        end
       host_window = 1;
       host_ready_fell = 0;
       tx_queue.delete();

@@ -11,6 +11,7 @@ module gsa_tb;
   // clocks and resets
   real core_period = 1.0;
   real host_phase = 0.37;
+  real host_stretch = 0.0;
   logic clk = 1'b0;
   logic host_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -50,6 +51,7 @@ module gsa_tb;
 
   // run settings
   string test_name = "config";
+  string part_name = "";
   string case_name = "";
   string case_dir = "tests/cases";
   int unsigned seed = 1;
@@ -78,8 +80,11 @@ module gsa_tb;
   int tx_gap_percent = 10;
   int out_ready_mode = 0;
   int out_ready_percent = 100;
+  int out_ready_words = 0;
   bit first_cycle_watch = 0;
   bit first_cycle_taken = 0;
+  bit manual_drive = 0;
+  int manual_taken = 0;
 
   // port monitors
   longint cycle = 0;
@@ -93,6 +98,10 @@ module gsa_tb;
   int core_reset_edges = 0;
   int core_reset_host_edges = 0;
   int host_reset_edges = 0;
+  realtime host_reset_fall = -1.0;
+  realtime early_ready_fall = -1.0;
+  int early_ready_resets = 0;
+  bit driver_reset_due = 0;
   bit ready_wait = 0;
   int ready_wait_edges = 0;
   bit out_pending = 0;
@@ -110,28 +119,39 @@ module gsa_tb;
       first_cycle_taken = host_in_valid && board.tx_index == 0;
     end
     board.update_windows(host_in_ready, rst_n, host_rst_n);
-    if (taken)
-      board.take_word();
 
-    if (!host_rst_n) begin
-      host_in_valid <= 1'b0;
-    end else if (!(host_in_valid && !taken)) begin
-      if (board.tx_queue.size() == 0 || board.paused() || bench_random(100) < tx_gap_percent) begin
+    // a test task may drive the port itself
+    if (manual_drive) begin
+      if (host_in_valid === 1'b1 && host_in_ready === 1'b1)
+        manual_taken++;
+    end else begin
+      if (taken)
+        board.take_word();
+      if (!host_rst_n || driver_reset_due) begin
         host_in_valid <= 1'b0;
-      end else begin
-        host_in_valid <= 1'b1;
-        host_in_data <= board.current_word();
+        driver_reset_due = 0;
+      end else if (!(host_in_valid && !taken)) begin
+        if (board.tx_queue.size() == 0 || board.paused() || bench_random(100) < tx_gap_percent) begin
+          host_in_valid <= 1'b0;
+        end else begin
+          host_in_valid <= 1'b1;
+          host_in_data <= board.current_word();
+        end
       end
     end
   end
 
   // host output receiver
   always @(posedge host_clk) begin
-    if (host_rst_n && host_out_valid && host_out_ready)
+    if (host_rst_n && host_out_valid && host_out_ready) begin
       board.receive_word(host_out_data, stat_busy, stat_done, stat_error, rst_n);
+      if (out_ready_mode == 3 && out_ready_words > 0)
+        out_ready_words--;
+    end
     case (out_ready_mode)
       0: host_out_ready <= host_rst_n;
       1: host_out_ready <= host_rst_n && bench_random(100) < out_ready_percent;
+      3: host_out_ready <= host_rst_n && out_ready_words > 0;
       default: host_out_ready <= 1'b0;
     endcase
   end
@@ -158,6 +178,12 @@ module gsa_tb;
         core_reset_host_edges++;
       end else begin
         core_reset_host_edges = 0;
+      end
+
+      if (host_reset_fall >= 0.0 && $realtime > host_reset_fall) begin
+        if (host_in_ready !== 1'b0)
+          early_ready("at the first host_clk edge after host_rst_n fell");
+        host_reset_fall = -1.0;
       end
 
       if (!host_rst_n) begin
@@ -223,6 +249,25 @@ module gsa_tb;
     if (started)
       board.host_reset();
   end
+
+  // host_in_ready falls with host_rst_n, so that no word is taken at the next edge
+  always @(negedge host_rst_n) begin
+    host_reset_fall = $realtime;
+    driver_reset_due = 1;
+    out_pending = 0;
+    #(0.001);
+    if (started && host_in_ready !== 1'b0)
+      early_ready("1 ps after host_rst_n fell");
+  end
+
+  // reported once, and counted over the host resets
+  function automatic void early_ready(string when);
+    if (early_ready_resets == 0)
+      fail($sformatf("host_in_ready high %s at %0t", when, host_reset_fall));
+    if (early_ready_fall != host_reset_fall)
+      early_ready_resets++;
+    early_ready_fall = host_reset_fall;
+  endfunction
 
   task automatic core_reset_pulse(real width_ns);
     rst_n = 1'b0;
@@ -1026,6 +1071,438 @@ module gsa_tb;
     read_everything("after the resets");
   endtask
 
+  // Host resets at random phases. Each section ends at its first failing try, so that a failing run
+  // still reaches every section before the error limit.
+  function automatic real random_ns(real low, real high);
+    return low + (high - low) * real'(bench_random(1001)) / 1000.0;
+  endfunction
+
+  function automatic word_t random_word();
+    return {bench_random(32'hFFFF_FFFF), bench_random(32'hFFFF_FFFF)};
+  endfunction
+
+  // A reset never falls in the time step of a clk edge, where its order against the edge is the
+  // simulator's choice. The ranges of the tests keep it off host_clk edges.
+  task automatic clear_of_clk_edge();
+    real now;
+    now = $realtime;
+    if (longint'(now * 1000.0) % longint'(core_period * 500.0) == 0)
+      #(0.013);
+  endtask
+
+  task automatic shift_host_clock();
+    host_stretch = random_ns(0.01, 0.99);
+    host_cycles(2);
+  endtask
+
+  task automatic wait_host_ready();
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge host_clk);
+      edges++;
+      if (edges > 40)
+        abort("host_in_ready not back 40 host_clk cycles after a host reset");
+    end while (!(rst_n && host_rst_n && host_in_ready === 1'b1));
+    #(0.1);
+  endtask
+
+  task automatic wait_response_presented();
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge host_clk);
+      edges++;
+      if (edges > 100)
+        abort("no response presented on host_out");
+    end while (host_out_valid !== 1'b1);
+  endtask
+
+  // splits and lines as read, once a failed comparison has been reported
+  task automatic read_splits(string name);
+    board.send_word(cmd_plain(OP_READ_CONFIG), {"READ_CONFIG ", name}, RESULT_OK);
+    wait_idle();
+    if (board.last_response.size() == 4)
+      for (int t = 0; t < TILES; t++)
+        board.model.splits[t] = board.last_response[2 + t / 8][8 * (t % 8) +: 8];
+  endtask
+
+  task automatic read_lines(int tile, int first, string name, word_t others[$] = {});
+    board.send_word(cmd_read_lines(tile, first, 4), {"READ_LINES ", name}, RESULT_OK);
+    board.tx_queue[$].others = others;
+    wait_idle();
+    if (board.last_response.size() == 1 + 4 * LINE_WORDS)
+      for (int w = 0; w < 4 * LINE_WORDS; w++)
+        board.model.lines[tile][first + w / LINE_WORDS][64 * (w % LINE_WORDS) +: 64] = board.last_response[1 + w];
+  endtask
+
+  // a status word dropped by a host reset reports its causes and reset flag again
+  task automatic status_dropped_by_host_reset();
+    word_t reset_status;
+    reset_status = response_header(OP_READ_STATUS, 1, RESULT_RESET);
+
+    for (int k = 0; k < 4; k++) begin
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      out_ready_mode = 2;
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      core_reset_pulse(random_ns(3.0, 6.0));
+      wait_response_presented();
+      if (host_out_data !== reset_status)
+        fail($sformatf("response %h presented after a core reset, expected the RESET status", host_out_data));
+
+      // odd tries take the header and leave the status word
+      if (k % 2 == 1) begin
+        out_ready_words = 1;
+        out_ready_mode = 3;
+      end
+      host_cycles(5);
+      if (board.rx_words.size() != k % 2)
+        abort($sformatf("%0d words of the RESET status taken, expected %0d", board.rx_words.size(), k % 2));
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      host_reset_pulse(4.0);
+      out_ready_mode = 0;
+      wait_host_ready();
+      board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS after a host reset dropped the RESET status", RESULT_OK);
+      wait_idle();
+      if (board.last_response[1][4] !== 1'b1)
+        fail($sformatf("reset flag 0 after a host reset dropped the RESET status (%0d of its words taken)", k % 2));
+
+      if (board.errors != errors_before)
+        break;
+    end
+
+    // taken status words stay cleared
+    wait_idle();
+    #(random_ns(0.05, 1.95));
+    clear_of_clk_edge();
+    host_reset_pulse(random_ns(3.0, 8.0));
+    wait_host_ready();
+    board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS after a host reset, reset flag taken", RESULT_OK);
+    wait_idle();
+    if (board.last_response[1][4] !== 1'b0)
+      fail("reset flag back after a host reset, although its status word had been taken");
+
+    for (int k = 0; k < 2; k++) begin
+      int errors_before;
+
+      errors_before = board.errors;
+      board.send_word(command_header(8'h55, 0, 40'd0), "opcode 0x55", RESULT_OPCODE);
+      wait_idle();
+      if (stat_error !== 1'b1)
+        fail("stat_error low after an unknown opcode");
+      out_ready_mode = 2;
+      board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS dropped by a host reset", RESULT_OK);
+      wait_response_presented();
+      if (k == 1) begin
+        out_ready_words = 1;
+        out_ready_mode = 3;
+      end
+      host_cycles(3 + bench_random(4));
+      if (board.rx_words.size() != k)
+        abort($sformatf("%0d words of the status response taken, expected %0d", board.rx_words.size(), k));
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      host_reset_pulse(random_ns(3.0, 8.0));
+      out_ready_mode = 0;
+      wait_host_ready();
+      if (stat_error !== 1'b1)
+        fail("stat_error 0 after a host reset dropped the status word that reported the OPCODE cause");
+      board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS after a host reset dropped the OPCODE cause", RESULT_OK);
+      wait_idle();
+      if (board.last_response[1][8 + CAUSE_OPCODE] !== 1'b1)
+        fail($sformatf("OPCODE cause 0 after a host reset dropped the status word that reported it (%0d of its words taken)", k));
+
+      if (board.errors != errors_before)
+        break;
+    end
+
+    board.send_word(command_header(8'h55, 0, 40'd0), "opcode 0x55", RESULT_OPCODE);
+    board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS taken before a host reset", RESULT_OK);
+    wait_idle();
+    #(random_ns(0.05, 1.95));
+    clear_of_clk_edge();
+    host_reset_pulse(random_ns(3.0, 8.0));
+    wait_host_ready();
+    if (stat_error !== 1'b0)
+      fail("stat_error high after a host reset, although the status word that reported the cause had been taken");
+    board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS after a host reset, cause taken", RESULT_OK);
+    wait_idle();
+    if (board.last_response[1][13:8] !== 6'd0)
+      fail("error cause back after a host reset, although its status word had been taken");
+  endtask
+
+  // a word presented while host_rst_n falls between a falling and a rising edge of host_clk
+  task automatic word_through_host_reset();
+    for (int k = 0; k < 8; k++) begin
+      int tile;
+      int unsigned split;
+      int unsigned old_split;
+      word_t word;
+      real fall;
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      #(0.1);
+      tile = int'(bench_random(TILES));
+      old_split = board.model.splits[tile];
+      split = (old_split + 1 + bench_random(128)) % 129;
+      word = cmd_write_split(tile, split);
+      board.send_word(word, "WRITE_SPLIT presented through a host reset", RESULT_OK);
+      @(posedge host_clk);
+      #(0.01);
+      if (!(host_in_valid === 1'b1 && host_in_data === word && host_in_ready === 1'b1))
+        abort("the word to be cut by the host reset is not presented on a ready port");
+
+      // even tries release the reset before the rising edge
+      @(negedge host_clk);
+      fall = random_ns(0.02, 0.9);
+      #(fall);
+      clear_of_clk_edge();
+      if (k % 2 == 0)
+        host_reset_pulse(random_ns(0.01, 0.97 - fall));
+      else
+        host_reset_pulse(random_ns(2.0, 8.0));
+      wait_host_ready();
+      read_splits("after a word presented through a host reset");
+      if (board.model.splits[tile] != old_split)
+        fail($sformatf("split of tile %0d is %0d after a WRITE_SPLIT to %0d presented through a host reset, expected %0d",
+                       tile, board.model.splits[tile], split, old_split));
+
+      if (board.errors != errors_before)
+        break;
+    end
+  endtask
+
+  // WRITE_LINES cut after its header, with a payload word that reads as WRITE_SPLIT of tile 5 to 100
+  task automatic header_cut_by_host_reset();
+    word_t split_word;
+    split_word = cmd_write_split(5, 100);
+    if (board.model.splits[5] != 64) begin
+      board.send_word(cmd_write_split(5, 64), "WRITE_SPLIT tile 5 to 64", RESULT_OK);
+      wait_idle();
+    end
+
+    for (int k = 0; k < 48; k++) begin
+      int tile;
+      int taken_before;
+      real present;
+      int unsigned splits [TILES];
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      splits = board.model.splits;
+      tile = int'(bench_random(TILES));
+      manual_drive = 1;
+      host_in_valid = 1'b0;
+      @(negedge host_clk);
+      #(random_ns(0.05, 0.9));
+      taken_before = manual_taken;
+      host_in_data = command_header(OP_WRITE_LINES, 4 * LINE_WORDS, {4'd0, 4'(tile), 24'd0, 8'd10});
+      host_in_valid = 1'b1;
+      @(posedge host_clk);
+      #(0.1);
+      if (manual_taken != taken_before + 1)
+        abort("WRITE_LINES header not taken by an idle cluster");
+      host_in_valid = 1'b0;
+
+      // the host drops valid with the reset and keeps the word on the bus
+      @(negedge host_clk);
+      present = random_ns(0.02, 0.6);
+      #(present);
+      host_in_data = split_word;
+      host_in_valid = 1'b1;
+      #(random_ns(0.01, 0.97 - present));
+      clear_of_clk_edge();
+      host_in_valid = 1'b0;
+      host_reset_pulse(6.0);
+      manual_drive = 0;
+      wait_host_ready();
+      read_splits("after a WRITE_LINES header cut by a host reset");
+      for (int t = 0; t < TILES; t++)
+        if (board.model.splits[t] != splits[t]) begin
+          fail($sformatf("split of tile %0d is %0d after a WRITE_LINES header cut by a host reset, expected %0d",
+                         t, board.model.splits[t], splits[t]));
+          board.send_word(cmd_write_split(t, splits[t]), "WRITE_SPLIT back", RESULT_OK);
+        end
+      read_lines(tile, 10, "after a WRITE_LINES header cut by a host reset");
+
+      if (board.errors != errors_before)
+        break;
+    end
+  endtask
+
+  // WRITE_LINES cut while a payload word is presented, after one to five have been taken
+  task automatic payload_cut_by_host_reset();
+    for (int k = 0; k < 48; k++) begin
+      int tile;
+      int first;
+      int cut;
+      int taken_before;
+      bit noise;
+      real present;
+      string name;
+      word_t words[$];
+      word_t others[$];
+      line_t data[$];
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      tile = int'(bench_random(TILES));
+      first = 8 + int'(bench_random(13));
+      cut = 2 + int'(bench_random(5));
+      noise = bench_random(2);
+      for (int a = 0; a < 4; a++)
+        data.push_back({random_word(), random_word()});
+      cmd_write_lines(words, tile, first, data);
+
+      manual_drive = 1;
+      host_in_valid = 1'b0;
+      @(negedge host_clk);
+      #(random_ns(0.05, 0.9));
+      taken_before = manual_taken;
+      host_in_data = words[0];
+      host_in_valid = 1'b1;
+      for (int w = 1; w <= cut; w++) begin
+        int edges;
+        edges = 0;
+        do begin
+          @(posedge host_clk);
+          #(0.01);
+          edges++;
+          if (edges > 20)
+            abort("WRITE_LINES word not taken by an idle cluster");
+        end while (manual_taken != taken_before + w);
+        present = random_ns(0.0, 0.5);
+        #(present);
+        host_in_data = words[w];
+      end
+
+      // the host drops valid with the reset, and the bus may carry noise while valid is low
+      #(random_ns(0.01, 1.96 - present));
+      clear_of_clk_edge();
+      host_in_valid = 1'b0;
+      if (noise)
+        fork
+          while (manual_drive) begin
+            host_in_data = random_word();
+            #(random_ns(0.1, 0.7));
+          end
+        join_none
+      host_reset_pulse(random_ns(3.0, 8.0));
+      wait_host_ready();
+      manual_drive = 0;
+
+      // each line word holds its old value or the payload word transferred for it
+      others.push_back(response_header(OP_READ_LINES, 4 * LINE_WORDS, RESULT_OK));
+      for (int w = 0; w < 4 * LINE_WORDS; w++)
+        others.push_back((w < cut - 1) ? words[1 + w] : board.model.lines[tile][first + w / LINE_WORDS][64 * (w % LINE_WORDS) +: 64]);
+      name = $sformatf("after a WRITE_LINES cut by a host reset at payload word %0d", cut);
+      if (noise)
+        name = {name, ", noise on the bus"};
+      read_lines(tile, first, name, others);
+
+      if (board.errors != errors_before)
+        break;
+    end
+  endtask
+
+  // WRITE_SPINS queued behind a held READ_SPINS response, cut by a host reset once the response leaves
+  task automatic queued_write_cut_by_host_reset(int tries);
+    for (int k = 0; k < tries; k++) begin
+      int tile;
+      int edges;
+      real delay;
+      logic [TILE_SPINS-1:0] old_spins;
+      word_t words[$];
+      word_t others[$];
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      tx_gap_percent = 0;
+      out_ready_mode = 2;
+      tile = int'(bench_random(TILES));
+      old_spins = board.model.spins[tile];
+      board.send_word(cmd_plain(OP_READ_SPINS), "READ_SPINS held back", RESULT_OK);
+      cmd_write_spins(words, tile, {random_word(), random_word()});
+      board.send(words, "WRITE_SPINS behind a held response", RESULT_OK);
+      board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS behind a held response", RESULT_OK);
+      edges = 0;
+      while (!(host_out_valid === 1'b1 && board.tx_queue.size() <= 1 && board.tx_index == 0)) begin
+        @(posedge host_clk);
+        edges++;
+        if (edges > 100)
+          abort("WRITE_SPINS not taken behind the held READ_SPINS response");
+      end
+      host_cycles(2);
+
+      // each try takes its own slice of the 30 to 70 host cycles after the response starts to leave
+      out_ready_mode = 0;
+      delay = 30.0 * HOST_PERIOD + 40.0 * HOST_PERIOD * (real'(k) + random_ns(0.005, 0.995)) / real'(tries);
+      #(delay);
+      clear_of_clk_edge();
+      host_reset_pulse(random_ns(2.0, 8.0));
+      wait_host_ready();
+
+      // each spin word whole old or whole new
+      others.push_back(response_header(OP_READ_SPINS, 2 * TILES, RESULT_OK));
+      for (int w = 0; w < 2 * TILES; w++)
+        others.push_back((w / 2 == tile) ? old_spins[64 * (w % 2) +: 64] : board.model.spins[w / 2][64 * (w % 2) +: 64]);
+      board.send_word(cmd_plain(OP_READ_SPINS), $sformatf("READ_SPINS after a host reset %0.2f ns into the response", delay), RESULT_OK);
+      board.tx_queue[$].others = others;
+      wait_idle();
+      if (board.last_response.size() == 1 + 2 * TILES)
+        board.model.spins[tile] = {board.last_response[2 + 2 * tile], board.last_response[1 + 2 * tile]};
+
+      if (board.errors != errors_before)
+        break;
+    end
+  endtask
+
+  task automatic test_host_reset_phase();
+    word_t words[$];
+    line_t data[$];
+
+    power_on();
+    tx_gap_percent = 0;
+
+    // lines that the cut packets write over
+    for (int t = 0; t < TILES; t++) begin
+      data.delete();
+      for (int a = 0; a < 16; a++)
+        data.push_back({random_word(), random_word()});
+      words.delete();
+      cmd_write_lines(words, t, 8, data);
+      board.send(words, "WRITE_LINES", RESULT_OK);
+    end
+    wait_idle();
+
+    if (part_name == "" || part_name == "ready")
+      word_through_host_reset();
+    if (part_name == "" || part_name == "status")
+      status_dropped_by_host_reset();
+    if (part_name == "" || part_name == "header")
+      header_cut_by_host_reset();
+    if (part_name == "" || part_name == "payload")
+      payload_cut_by_host_reset();
+    if (part_name == "" || part_name == "queued")
+      queued_write_cut_by_host_reset(120);
+    read_everything("after the host resets");
+  endtask
+
   // watchdog
   initial begin
     #(100us);
@@ -1040,6 +1517,7 @@ module gsa_tb;
     board.test_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("part=%s", part_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (seed * 32'h9E3779B9);
     if (random_state == 0)
@@ -1051,11 +1529,18 @@ module gsa_tb;
       forever #(core_period / 2.0) clk = ~clk;
       begin
         #(host_phase);
-        forever #(HOST_PERIOD / 2.0) host_clk = ~host_clk;
+        forever begin
+          #(HOST_PERIOD / 2.0) host_clk = ~host_clk;
+          // a longer low phase moves host_clk against clk
+          if (!host_clk && host_stretch > 0.0) begin
+            #(host_stretch);
+            host_stretch = 0.0;
+          end
+        end
       end
     join_none
 
-    if (!(test_name inside {"config", "sweeps", "workload", "case", "busy", "core_reset", "host_reset", "backpressure", "reset_phase"}))
+    if (!(test_name inside {"config", "sweeps", "workload", "case", "busy", "core_reset", "host_reset", "backpressure", "reset_phase", "host_reset_phase"}))
       abort({"unknown test ", test_name});
     test_selected = 1;
   end
@@ -1066,6 +1551,8 @@ module gsa_tb;
     host_cycles(20);
     if (!board.idle())
       fail("responses left over at the end");
+    if (early_ready_resets > 1)
+      $display("host_in_ready was high after host_rst_n fell in %0d host resets", early_ready_resets);
     if (board.errors != 0) begin
       $display("BENCH FAIL: %0d errors in %s", board.errors, test_name);
     end else begin
@@ -1143,6 +1630,14 @@ module gsa_tb;
     wait (test_selected);
     if (test_name == "reset_phase") begin
       test_reset_phase();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (test_selected);
+    if (test_name == "host_reset_phase") begin
+      test_host_reset_phase();
       end_test();
     end
   end

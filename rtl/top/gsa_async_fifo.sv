@@ -5,7 +5,6 @@ module gsa_async_fifo #(
   input  logic                   test_enable,
 
   input  logic                   write_clk,
-  input  logic                   write_reset,
   input  logic                   write_clear,
   input  logic                   write_push,
   input  logic [WIDTH-1:0]       write_data,
@@ -55,13 +54,15 @@ module gsa_async_fifo #(
     end
   end
 
+  // a word's gate opens only on a push to it, also in reset, because the
+  // other side may still read that word
   for (genvar word = 0; word < DEPTH; word++) begin : g_word
     logic word_clk;
     logic [WIDTH-1:0] word_data;
 
     gsa_clock_gate u_gate (
       .clk         (write_clk),
-      .enable      (write_reset | (write_push && (write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(word)))),
+      .enable      (write_push && (write_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(word))),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );

@@ -36,6 +36,7 @@ module gsa_cluster #(
   logic                             core_reset;
   logic                             status_reset;
   logic                             stream_reset;
+  logic                             status_taken;
   logic                             in_valid;
   logic [63:0]                      in_data;
   logic                             in_pop;
@@ -170,7 +171,8 @@ module gsa_cluster #(
     .out_open       (out_open),
     .out_count      (out_count),
     .out_push       (out_push),
-    .out_data       (out_data)
+    .out_data       (out_data),
+    .status_taken   (status_taken)
   );
 
   gsa_packet_decoder #(
@@ -189,6 +191,7 @@ module gsa_cluster #(
     .out_count            (out_count),
     .out_push             (out_push),
     .out_data             (out_data),
+    .status_taken         (status_taken),
     .read_start           (read_start),
     .read_spins           (read_spins),
     .read_tile            (read_tile),

@@ -25,7 +25,9 @@ module gsa_host_if #(
   output logic                        out_open,
   output logic [FIFO_ADDRESS_WIDTH:0] out_count,
   input  logic                        out_push,
-  input  logic [63:0]                 out_data
+  input  logic [63:0]                 out_data,
+
+  output logic                        status_taken
 );
 
   localparam int DEPTH = 1 << FIFO_ADDRESS_WIDTH;
@@ -33,6 +35,7 @@ module gsa_host_if #(
   localparam int HOLD_CYCLES = 8;
 
   logic                        core_rst_sync_n;
+  logic                        core_rst_aligned_n;
   logic                        core_request;
   logic                        core_acknowledge;
   logic [3:0]                  hold_count;
@@ -51,7 +54,9 @@ module gsa_host_if #(
   logic [FIFO_ADDRESS_WIDTH:0] out_fifo_count;
 
   logic                        host_rst_sync_n;
+  logic                        host_rst_aligned_n;
   logic                        core_seen_n;
+  logic                        core_seen_aligned_n;
   logic                        core_request_host;
   logic                        core_acknowledge_host;
   logic                        core_acknowledge_confirmed;
@@ -63,7 +68,10 @@ module gsa_host_if #(
   logic                        host_both_reset;
   logic                        link_up;
 
+  logic                        in_ready;
   logic                        in_accept;
+  logic                        in_taken;
+  logic [63:0]                 in_taken_data;
   logic                        in_write;
   logic                        in_discard;
   logic [15:0]                 in_remaining;
@@ -81,12 +89,23 @@ module gsa_host_if #(
   logic                        out_padding;
   logic [15:0]                 out_remaining;
   logic [15:0]                 out_remaining_next;
+  logic                        out_status_header;
+  logic                        out_status;
+  logic                        status_taken_host;
 
   // core reset and its handshake
   gsa_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .rst_sync_n (core_rst_sync_n)
+  );
+
+  // Registers that the core reset does not clear see its assertion only through
+  // these two flops, so that they step whole when rst_n falls at any phase.
+  gsa_sync u_core_reset_align (
+    .clk (clk),
+    .d   (core_rst_sync_n),
+    .q   (core_rst_aligned_n)
   );
 
   gsa_sync u_host_request_sync (
@@ -103,7 +122,7 @@ module gsa_host_if #(
 
   // held until the host side has seen it and the input fifo is empty
   always_ff @(posedge clk) begin
-    if (!core_rst_sync_n) begin
+    if (!core_rst_aligned_n) begin
       core_request <= 1'b1;
       hold_count <= '0;
     end else if (core_request && host_acknowledge_core && !in_fifo_valid) begin
@@ -114,7 +133,7 @@ module gsa_host_if #(
     end
   end
 
-  assign core_root = !core_rst_sync_n || core_request;
+  assign core_root = !core_rst_aligned_n || core_request;
 
   always_ff @(posedge clk) begin
     core_reset <= core_root;
@@ -136,7 +155,7 @@ module gsa_host_if #(
   end
 
   assign in_drain = core_root || host_request_core || core_acknowledge;
-  assign core_both_reset = !core_rst_sync_n && host_request_core;
+  assign core_both_reset = !core_rst_aligned_n && host_request_core;
   assign out_open = !core_root && !host_request_core && !core_acknowledge && !host_acknowledge_core;
 
   // command words reach the decoder from a register
@@ -190,10 +209,22 @@ module gsa_host_if #(
     .rst_sync_n (host_rst_sync_n)
   );
 
+  gsa_sync u_host_reset_align (
+    .clk (host_clk),
+    .d   (host_rst_sync_n),
+    .q   (host_rst_aligned_n)
+  );
+
   gsa_reset_sync u_core_reset_bridge (
     .clk        (host_clk),
     .rst_n      (rst_n),
     .rst_sync_n (core_seen_n)
+  );
+
+  gsa_sync u_core_reset_bridge_align (
+    .clk (host_clk),
+    .d   (core_seen_n),
+    .q   (core_seen_aligned_n)
   );
 
   gsa_sync u_core_request_sync (
@@ -214,7 +245,7 @@ module gsa_host_if #(
   end
 
   always_ff @(posedge host_clk) begin
-    if (!host_rst_sync_n) begin
+    if (!host_rst_aligned_n) begin
       host_request <= 1'b1;
     end else if (core_acknowledge_host && core_acknowledge_confirmed && !out_fifo_valid) begin
       host_request <= 1'b0;
@@ -222,7 +253,7 @@ module gsa_host_if #(
   end
 
   // core reset as seen from the host side
-  assign core_reset_host = !core_seen_n || core_request_host;
+  assign core_reset_host = !core_seen_aligned_n || core_request_host;
 
   always_ff @(posedge host_clk) begin
     if (core_reset_host) begin
@@ -234,25 +265,34 @@ module gsa_host_if #(
     end
   end
 
-  assign core_reset_seen = !core_seen_n || host_acknowledge;
-  assign host_both_reset = !host_rst_sync_n && !core_seen_n;
-  assign link_up = host_rst_sync_n && core_seen_n && !host_request && !host_acknowledge && !core_request_host && !core_acknowledge_host;
+  assign core_reset_seen = !core_seen_aligned_n || host_acknowledge;
+  assign host_both_reset = !host_rst_aligned_n && !core_seen_aligned_n;
+  assign link_up = host_rst_aligned_n && core_seen_aligned_n && !host_request && !host_acknowledge && !core_request_host && !core_acknowledge_host;
 
-  // command framing
+  // A host reset closes host_in_ready at once. Each word taken is registered,
+  // so that the reset's asynchronous arrival reaches only the one flop that
+  // decides whether a word was taken, and the fifo and framing step whole.
+  assign host_in_ready = in_ready && host_rst_sync_n;
   assign in_accept = host_in_valid && host_in_ready;
 
+  always_ff @(posedge host_clk) begin
+    in_taken <= in_accept;
+    in_taken_data <= host_in_data;
+  end
+
+  // command framing
   always_comb begin
     in_remaining_next = in_remaining;
-    if (in_accept) begin
+    if (in_taken) begin
       if (in_remaining == 16'd0) begin
-        in_remaining_next = host_in_data[55:40];
+        in_remaining_next = in_taken_data[55:40];
       end else begin
         in_remaining_next = in_remaining - 16'd1;
       end
     end
   end
 
-  assign in_write = in_accept && !in_discard && !core_reset_seen;
+  assign in_write = in_taken && !in_discard && !core_reset_seen;
 
   always_ff @(posedge host_clk) begin
     if (!host_rst_sync_n) begin
@@ -264,13 +304,14 @@ module gsa_host_if #(
     end
   end
 
-  assign in_fifo_level = COUNT_WIDTH'(in_fifo_count) + COUNT_WIDTH'(in_write);
+  // room for the registered word and the word taken now
+  assign in_fifo_level = COUNT_WIDTH'(in_fifo_count) + COUNT_WIDTH'(in_write) + COUNT_WIDTH'(in_accept);
 
   always_ff @(posedge host_clk) begin
     if (!host_rst_sync_n || !core_seen_n) begin
-      host_in_ready <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      host_in_ready <= link_up && (in_fifo_level < COUNT_WIDTH'(DEPTH));
+      in_ready <= link_up && (in_fifo_level < COUNT_WIDTH'(DEPTH));
     end
   end
 
@@ -280,10 +321,9 @@ module gsa_host_if #(
   ) u_in_fifo (
     .test_enable (scan_en),
     .write_clk   (host_clk),
-    .write_reset (!host_rst_sync_n),
     .write_clear (host_both_reset),
     .write_push  (in_write),
-    .write_data  (host_in_data),
+    .write_data  (in_taken_data),
     .write_count (in_fifo_count),
     .read_clk    (clk),
     .read_clear  (core_both_reset),
@@ -299,7 +339,6 @@ module gsa_host_if #(
   ) u_out_fifo (
     .test_enable (scan_en),
     .write_clk   (clk),
-    .write_reset (core_reset),
     .write_clear (core_both_reset),
     .write_push  (out_stage_push && out_open),
     .write_data  (out_stage_data),
@@ -312,7 +351,7 @@ module gsa_host_if #(
   );
 
   assign out_slot_free = !host_out_valid || host_out_ready;
-  assign out_flush = !host_rst_sync_n || host_request || core_reset_seen;
+  assign out_flush = !host_rst_aligned_n || host_request || core_reset_seen;
   assign out_pad = out_padding && (out_remaining != 16'd0);
   assign out_load = out_slot_free && !out_pad && !out_flush && out_fifo_valid;
   assign out_fifo_pop = out_load || out_flush;
@@ -352,5 +391,31 @@ module gsa_host_if #(
       host_out_data <= out_fifo_data;
     end
   end
+
+  // status words taken at host_out, told to the core by a toggle
+  always_ff @(posedge host_clk) begin
+    if (out_slot_free && out_pad) begin
+      out_status <= 1'b0;
+    end else if (out_load) begin
+      out_status <= (out_remaining != 16'd0) && out_status_header;
+      if (out_remaining == 16'd0) begin
+        out_status_header <= out_fifo_data[63:56] == 8'h0B;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (core_reset_seen) begin
+      status_taken_host <= 1'b0;
+    end else if (host_out_valid && host_out_ready && out_status) begin
+      status_taken_host <= !status_taken_host;
+    end
+  end
+
+  gsa_sync u_status_taken_sync (
+    .clk (clk),
+    .d   (status_taken_host),
+    .q   (status_taken)
+  );
 
 endmodule

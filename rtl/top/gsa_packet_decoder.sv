@@ -17,6 +17,7 @@ module gsa_packet_decoder #(
   input  logic [FIFO_ADDRESS_WIDTH:0] out_count,
   output logic                        out_push,
   output logic [63:0]                 out_data,
+  input  logic                        status_taken,
 
   output logic                        read_start,
   output logic                        read_spins,
@@ -129,7 +130,13 @@ module gsa_packet_decoder #(
   logic [3:0]       drain;
   logic             report_pending;
   logic             reset_flag;
+  logic             reported_flag;
+  logic             status_made;
+  logic             status_pending;
+  logic             status_dropped;
+  logic             stream_reset_last;
   logic [5:0]       causes;
+  logic [5:0]       reported_causes;
   logic [5:0]       causes_next;
   logic [5:0]       cause_set;
   logic [8:0]       count_0;
@@ -244,9 +251,10 @@ module gsa_packet_decoder #(
   assign in_pop = in_valid && (((state == IDLE) && !report_pending) || payload);
   assign split_write = (state == EXECUTE) && (code == CODE_OK) && (opcode == OP_WRITE_SPLIT);
   assign lines_write = (state == LINES) && in_valid;
-  assign config_write = (state == CONFIG) && in_valid;
+  // the second half of a word goes out also where a host reset has cleared in_valid after the first
+  assign config_write = (state == CONFIG) && (in_valid || part[0]);
   assign header_push = (state == HEADER) && out_ready;
-  assign word_load = (state == WORDS) && !word_loaded;
+  assign word_load = (state == WORDS) && !word_loaded && !((opcode == OP_READ_STATUS) && status_pending);
   assign word_push = (state == WORDS) && word_loaded && out_ready;
   assign status_read = word_load && (opcode == OP_READ_STATUS);
 
@@ -477,6 +485,33 @@ module gsa_packet_decoder #(
   end
 
   // status, kept through a host reset
+  //
+  // A status word waits until the one before it has been taken at host_out. Where a
+  // host reset drops a status word, what it reported is set again.
+  assign status_pending = status_made != status_taken;
+  assign status_dropped = stream_reset_last && !stream_reset && status_pending;
+
+  always_ff @(posedge clk) begin
+    stream_reset_last <= stream_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_made <= 1'b0;
+    end else if (status_dropped) begin
+      status_made <= status_taken;
+    end else if (status_read) begin
+      status_made <= !status_made;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_read) begin
+      reported_causes <= causes;
+      reported_flag <= reset_flag;
+    end
+  end
+
   assign cause_set = {
     (state == EXECUTE) && (code == CODE_UNSEEDED),
     underrun,
@@ -485,7 +520,7 @@ module gsa_packet_decoder #(
     (state == EXECUTE) && (code == CODE_LENGTH),
     (state == EXECUTE) && (code == CODE_BUSY)
   };
-  assign causes_next = (status_read ? 6'd0 : causes) | cause_set;
+  assign causes_next = (status_read ? 6'd0 : causes) | cause_set | (status_dropped ? reported_causes : 6'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -497,6 +532,8 @@ module gsa_packet_decoder #(
       if (status_read) begin
         reset_flag <= 1'b0;
         report_pending <= 1'b0;
+      end else if (status_dropped) begin
+        reset_flag <= reset_flag || reported_flag;
       end
     end
   end

@@ -72,8 +72,9 @@ if [ $mode = patch ]; then
   rtl=$work/rtl
 fi
 
+defines=()
 compile() {
-  timeout 3600 iverilog -g2012 -o "$work/xcheck_bench.vvp" -s xcheck_bench tests/xcheck/xcheck_bench.sv \
+  timeout 3600 iverilog -g2012 "${defines[@]}" -o "$work/xcheck_bench.vvp" -s xcheck_bench tests/xcheck/xcheck_bench.sv \
     "${design[@]}" "$sram_model" $(printf -- "-l %s " "${libraries[@]}") > "$work/compile.log" 2>&1
 }
 
@@ -85,6 +86,7 @@ if [ $mode = netlist ]; then
     || fail "$(tail -1 "$work/netlist.log")"
   design=("$work/netlist.v" "$work/cells.v")
   libraries=("${cell_models[@]}")
+  defines=(-DXCHECK_NETLIST)
   source_kind="netlist ${netlists[*]}"
   compile || fail "iverilog failed, see $work/compile.log: $(grep -m1 -i error "$work/compile.log")"
 else
@@ -109,6 +111,7 @@ write_verilog -noattr $work/gsa_cluster_flat.v" > "$work/flatten.ys"
     timeout 3600 yosys -q -l "$work/flatten.log" -s "$work/flatten.ys" > /dev/null 2>&1 \
       || fail "yosys could not flatten the RTL, see $work/flatten.log"
     design=("$work/gsa_cluster_flat.v")
+    defines=(-DXCHECK_FLAT)
     source_kind="RTL of $rtl, flattened by yosys read_slang, because iverilog stops at: $(grep -v -m1 sorry "$work/parse.log")"
     compile || fail "iverilog failed on the flat copy, see $work/compile.log: $(grep -m1 -i error "$work/compile.log")"
   fi

@@ -6,7 +6,6 @@ module xcheck_bench;
   localparam real HOST_HALF_PERIOD = 1.0;
   localparam real HOST_PHASE = 0.37;
   localparam real SAMPLE_LEAD = 0.05;
-  localparam real DRIVE_DELAY = 0.1;
   localparam real TIME_LIMIT = 40000.0;
   localparam int READY_LIMIT = 24;
   localparam int PHASE_LIMIT = 4000;
@@ -37,6 +36,28 @@ module xcheck_bench;
   wire  [8:0]  scan_out;
 
   gsa_cluster dut (.*);
+
+  // Qualifiers of the host interface, which change only at a rising edge of their own clock. The
+  // flat copy names them with escaped identifiers, and a netlist does not keep them.
+`ifdef XCHECK_NETLIST
+  localparam bit QUALIFIERS_SEEN = 1'b0;
+  wire host_if_in_write = 1'b0;
+  wire host_if_out_flush = 1'b0;
+  wire host_if_out_open = 1'b0;
+  wire host_if_in_fifo_pop = 1'b0;
+`elsif XCHECK_FLAT
+  localparam bit QUALIFIERS_SEEN = 1'b1;
+  wire host_if_in_write = dut.\u_host_if.in_write ;
+  wire host_if_out_flush = dut.\u_host_if.out_flush ;
+  wire host_if_out_open = dut.\u_host_if.out_open ;
+  wire host_if_in_fifo_pop = dut.\u_host_if.in_fifo_pop ;
+`else
+  localparam bit QUALIFIERS_SEEN = 1'b1;
+  wire host_if_in_write = dut.u_host_if.in_write;
+  wire host_if_out_flush = dut.u_host_if.out_flush;
+  wire host_if_out_open = dut.u_host_if.out_open;
+  wire host_if_in_fifo_pop = dut.u_host_if.in_fifo_pop;
+`endif
 
   logic [63:0] send_queue [$];
   logic [7:0]  pending [$];
@@ -70,6 +91,9 @@ module xcheck_bench;
   int          commands_taken = 0;
   int          responses = 0;
   int          answered = 0;
+  realtime     core_edge_time = -1.0;
+  realtime     host_edge_time = -1.0;
+  int          qualifier_changes = 0;
 
   // $isunknown of a concatenation is unreliable in Icarus
   function automatic logic unknown(input logic [63:0] value);
@@ -97,10 +121,12 @@ module xcheck_bench;
 
   // edges since each reset fell
   always @(posedge clk) begin
+    core_edge_time = $realtime;
     core_edges++;
   end
 
   always @(posedge host_clk) begin
+    host_edge_time = $realtime;
     host_edges++;
     bridge_edges++;
     if (rst_n && host_rst_n) begin
@@ -112,6 +138,23 @@ module xcheck_bench;
   // after rst_n falls, host_in_ready and host_out_valid from the first host_clk edge after
   // host_rst_n falls, host_in_ready low within three host_clk edges of rst_n falling, and
   // high within 24 host_clk cycles of the later release.
+
+  // A change in the time step of an edge follows the edge, since the edge times are recorded in the
+  // active region and registers change in the nonblocking region.
+  task automatic qualifier_change(input string name, input string clock_name, input realtime edge_time);
+    if ($realtime == 0.0) begin
+      return;
+    end
+    qualifier_changes++;
+    if ($realtime != edge_time) begin
+      fail($sformatf("u_host_if.%s changed between %s edges, the last at %0.3f ns", name, clock_name, edge_time));
+    end
+  endtask
+
+  always @(host_if_in_write) qualifier_change("in_write", "host_clk", host_edge_time);
+  always @(host_if_out_flush) qualifier_change("out_flush", "host_clk", host_edge_time);
+  always @(host_if_out_open) qualifier_change("out_open", "clk", core_edge_time);
+  always @(host_if_in_fifo_pop) qualifier_change("in_fifo_pop", "clk", core_edge_time);
 
   // core side, sampled just before each rising clk edge
   always @(negedge clk) begin
@@ -132,7 +175,7 @@ module xcheck_bench;
     end
   end
 
-  // host side, sampled just before each rising host_clk edge, driven just after it
+  // host side, sampled just before each rising host_clk edge and driven at it
   always @(negedge host_clk) begin
     logic in_taken;
     logic out_taken;
@@ -181,11 +224,12 @@ module xcheck_bench;
       take_command();
     end
 
-    #(SAMPLE_LEAD + DRIVE_DELAY);
-    host_in_valid = send_queue.size() != 0;
-    host_in_data = send_queue.size() != 0 ? send_queue[0] : 64'd0;
+    // The host's own registers change at the edge, so that no input moves the qualifiers between edges.
+    @(posedge host_clk);
+    host_in_valid <= send_queue.size() != 0;
+    host_in_data <= send_queue.size() != 0 ? send_queue[0] : 64'd0;
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
-    host_out_ready = !ready_hold_low && (!ready_random || ready_lfsr[1:0] != 2'b00);
+    host_out_ready <= !ready_hold_low && (!ready_random || ready_lfsr[1:0] != 2'b00);
   end
 
   // commands taken during a reset are lost with it
@@ -419,14 +463,40 @@ module xcheck_bench;
     ready_hold_low = 1'b0;
     finish_phase("host reset, responses queued");
 
+    // each reset while the host streams commands, at several phases of both clocks
+    for (int k = 0; k < 4; k++) begin
+      real phase;
+      phase = 0.29 + 0.54 * k;
+      repeat (6) queue_commands();
+      wait_commands(4);
+      @(posedge host_clk);
+      #(phase);
+      core_reset(6.3 + 2.0 * k);
+      finish_phase($sformatf("core reset %0.2f ns after a host_clk edge", phase));
+
+      repeat (6) queue_commands();
+      wait_commands(4);
+      @(posedge host_clk);
+      #(phase);
+      host_reset(5.1 + 2.0 * k);
+      finish_phase($sformatf("host reset %0.2f ns after a host_clk edge", phase));
+    end
+
     repeat (50) @(posedge host_clk);
     report();
   end
 
   task automatic report();
+    string qualifiers;
+    if (QUALIFIERS_SEEN) begin
+      qualifiers = $sformatf("%0d changes of four host interface qualifiers, each at an edge of its clock",
+                             qualifier_changes);
+    end else begin
+      qualifiers = "host interface qualifiers not checked, since a netlist does not keep them";
+    end
     if (failures == 0) begin
-      $display("XCHECK PASS %0d clk and %0d host_clk samples, %0d commands, %0d response words", core_samples,
-               host_samples, commands_taken, responses);
+      $display("XCHECK PASS %0d clk and %0d host_clk samples, %0d commands, %0d response words, %s", core_samples,
+               host_samples, commands_taken, responses, qualifiers);
     end else begin
       $display("XCHECK FAIL %0d failures", failures);
     end
