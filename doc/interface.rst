@@ -111,8 +111,9 @@ error response has the command's opcode, its result code and length 0.
      - none
    * - 0x02
      - ``READ_LINES``
-     - tile ``[35:32]``, first line ``[7:0]``, count ``[16:8]``
-     - 0; count 1 to 256, ``first + count <= 256``
+     - tile ``[35:32]``, first line ``[7:0]``, count ``[16:8]``, 1 to 256,
+       ``first + count <= 256``
+     - 0
      - ``count * LANES/4`` words
    * - 0x03
      - ``WRITE_BIASES``
@@ -193,8 +194,8 @@ to 15.
      - entries ``first + 8w`` to ``first + 8w + 7``, entry ``first + 8w + j``
        in bits ``8j+7:8j`` (``READ_SCHEDULE`` starts at entry 0)
    * - ``READ_CONFIG``
-     - word 0: ``n0 [8:0]``, ``n1 [24:16]``; words 1 and 2: the split of tile
-       ``8(w-1)+j`` in bits ``8j+7:8j``
+     - word 0: ``n0 [8:0]``, ``n1 [24:16]``, other bits 0; words 1 and 2: the
+       split of tile ``8(w-1)+j`` in bits ``8j+7:8j``
 
 .. list-table:: Result codes
    :header-rows: 1
@@ -211,7 +212,8 @@ to 15.
        or seeding runs
    * - 2
      - ``LENGTH``
-     - the length does not suit the opcode
+     - the length does not suit the opcode, or runs past the last line or
+       schedule entry
    * - 3
      - ``ARGUMENT``
      - an argument out of range
@@ -251,9 +253,13 @@ Status word
      - reset: a core reset has happened since the last status word
    * - 5
      - seeding runs
+   * - 7:6
+     - 0
    * - 8 to 13
      - error causes: ``BUSY``, ``LENGTH``, ``ARGUMENT``, ``OPCODE``, underrun
        (a tile's lists covered too few spins of a color), ``UNSEEDED``
+   * - 15:14
+     - 0
    * - 31:16
      - sweeps completed in the current or last anneal, saturating at 65,535
    * - 37:32
@@ -261,8 +267,10 @@ Status word
    * - 63:38
      - 0
 
-A status word reports the causes and the reset flag and then clears them. A
-cause that arises in the cycle of the clear is kept.
+A status word reports the causes and the reset flag and clears them. Where a
+host reset drops that word before it is taken at ``host_out``, they are set
+again, and ``stat_error`` with them. A cause that arises in the cycle of the
+clear is kept.
 
 Configuration state
 -------------------
@@ -309,7 +317,12 @@ meet on one resource.
      - Outcome
    * - a configuration write, ``SEED``, ``READ_SPINS`` or ``READ_LINES``
        while an anneal or seeding runs
-     - refused with ``BUSY``; state and SRAMs unchanged
+     - refused with ``BUSY``; state and SRAMs unchanged. A command meets a
+       running seeding only where a host reset has dropped the ``SEED``'s
+       response, and ``READ_STATUS``, ``READ_SCHEDULE`` and ``READ_CONFIG``
+       are answered at once there.
+   * - a command behind a ``SEED``
+     - waits until the ``SEED``'s response has been sent
    * - ``START`` while an anneal or seeding runs
      - refused with ``BUSY``; the running anneal goes on
    * - ``READ_STATUS``, ``READ_SCHEDULE`` or ``READ_CONFIG`` while an anneal
@@ -323,6 +336,10 @@ meet on one resource.
      - the order is free; the word shows busy or done, never both
    * - an error cause arising as a status word clears the causes
      - the new cause is kept
+   * - a ``READ_STATUS`` while an earlier status word has not been taken at
+       ``host_out``
+     - its status word is made once the earlier one has been taken, or once
+       a host reset has dropped it
    * - a full response path (``host_out_ready`` low)
      - the decoder waits; commands queue, and ``host_in_ready`` falls when the
        input FIFO is full; nothing is dropped
@@ -346,30 +363,42 @@ has seen it, so that neither side of a FIFO can miss the other's reset.
    * - ``host_in_ready``
      - falls within three ``host_clk`` edges of ``rst_n`` falling, from a
        ``host_clk`` register. Words taken before it falls still count for
-       packet framing.
+       packet framing, and every packet that they begin is discarded, also
+       where ``rst_n`` has already risen again.
    * - command in progress
      - the packet that the reset interrupted is discarded to its end, also
        its words that arrive after the reset; packets queued behind it are lost
    * - ``host_out``
      - a word already presented stays until taken. A response that had begun
-       to leave is completed with zero words to its stated length. Responses
-       not yet begun are dropped.
+       to leave is completed to its stated length, and every word of it that
+       ``host_out`` loads from the fourth ``host_clk`` edge after ``rst_n``
+       falls is zero. Words loaded before that edge may be the response's
+       own. Responses not yet begun are dropped.
    * - first response after the reset
      - a ``READ_STATUS`` response with code ``RESET`` and the reset flag set,
-       sent without a command
+       sent without a command. Each core reset is followed by its own
+       ``RESET`` status, after any response that it cut, also when that
+       response is the ``RESET`` status of an earlier reset.
    * - state
-     - as in the configuration table
+     - as in the configuration table. The error causes, done, the sweeps
+       completed and the schedule entry are 0.
 
 .. list-table:: Host reset (``host_rst_n``) alone
    :header-rows: 1
 
    * - Item
      - Effect
-   * - ``host_in_ready``, ``host_out_valid``
+   * - ``host_in_ready``
+     - 0 from ``host_rst_n`` falling until the reset ends. It is gated by the
+       host domain's reset synchronizer, whose assertion is asynchronous.
+   * - ``host_out_valid``
      - 0 from the first ``host_clk`` edge after ``host_rst_n`` falls until the
        reset ends
    * - command in progress
      - dropped. Words of it that the decoder has already applied stay applied.
+   * - commands taken before the reset, behind the one in progress
+     - each is dropped, or executed whole or for its leading words. None is
+       answered.
    * - responses
      - the response in flight and all queued responses are dropped
    * - anneal, seeding

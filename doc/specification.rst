@@ -151,9 +151,9 @@ Threshold table
 ~~~~~~~~~~~~~~~
 
 ``table[k] = floor(8 * ln((2k + 1) / (127 - 2k)))``. The entry is the logit of
-the uniform sample ``(k + 0.5) / 64``, in sixteenths of ``2 * beta * h``, so
-that ``x > table[k]`` holds with the logistic probability above, quantized to
-1/64. Entries 0 to 63:
+the uniform sample ``(k + 0.5) / 64`` as a bound on ``2 * beta * h``, given in
+the unit of ``x`` (sixteenths of ``beta * h``), so that ``x > table[k]`` holds
+with the logistic probability above, quantized to 1/64. Entries 0 to 63:
 
 .. code-block:: text
 
@@ -494,8 +494,21 @@ its own domain. Registers are reset synchronously from the synchronizer's
 output, because ASAP7 has no scan flop with an asynchronous reset. The
 internal core reset is held for at least the depth of the reset distribution
 plus two cycles, and the synchronized reset is ORed into every gate enable
-except those of the bias file and the generators, whose contents a reset keeps. Reset bridging between the two domains is specified in
-the interface document.
+except those of the bias file and the generators, whose contents a reset keeps,
+and those of the FIFO words. A word gate of the input or output FIFO opens only
+on a push to that word, because an open gate during a reset would load words
+that the other side may still read.
+
+The ``stat_*`` registers, and the host interface's registers that a reset
+clears, take the reset directly from its synchronizer. Every other register
+sees a reset's assertion only through a second synchronizer in its own clock
+domain, two flops after the reset synchronizer, so that it steps whole on a
+clock edge when the reset falls at any phase. The core's reset distribution
+starts from that second synchronizer. Each word taken at ``host_in`` is registered once before it
+enters the input FIFO. The host reset closes ``host_in_ready`` at once, so its
+asynchronous assertion reaches only the one flop that records whether a word
+was taken. Reset bridging between the two domains is specified in the
+interface document.
 
 Power
 -----
