@@ -636,6 +636,11 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - tile: mutants, on a new machine
      - PARTIAL, mutants passed; 90.0% of all and 95.0% of control mutants by the design's own
        bench; survivor 5 is the accumulate stage's gate, not the generator's
+   * - `function-4 <function.rst>`_
+     - a48d041
+     - cluster: lock, design, bench, coverage, mutants, after the host interface mend
+     - PARTIAL, all passed; 16 bench items with the new run ``host_reset_phase``, each new test
+       failing on f24e20c; mutants 29 of 30 and 19 of 20; lines 99.0%, branches 98.7%
    * - `hierarchy-1 <hierarchy_timing.rst>`_
      - 11f7715
      - project scripts: flat, boundary, clocks, SLVT, on stand-in inputs

@@ -106,3 +106,67 @@ that function-2 argues unobservable. A generator gate held open would step
 its xorshift state in every cycle without a lane write and change the
 thresholds that follow, but no mutant of this draw puts one there, so that
 was not run.
+
+function-4
+==========
+
+Four defects of the host interface were reported against the RTL of f24e20c:
+a host reset in mid-traffic let FIFO words load the data bus and run as
+commands, left a spin or bias word half written, and took a word at its first
+``host_clk`` edge; a reset's asynchronous assertion reached registers that it
+does not clear; and a status word dropped by a host reset took its causes and
+reset flag with it. The cluster bench gained the run ``host_reset_phase``
+(five sections, at many phases of ``host_clk`` against ``clk``) and a check
+on every run that ``host_in_ready`` is 0 once ``host_rst_n`` falls. The
+four-state simulation gained eight phases with a reset falling in mid-cycle
+during traffic and a check that ``in_write``, ``out_flush``, ``out_open`` and
+``in_fifo_pop`` change only at an edge of their own clock.
+
+On the RTL of f24e20c, each new test fails. Lines from the bench (seed 5):
+
+.. code-block:: text
+
+   ERROR: host_in_ready high 1 ps after host_rst_n fell at 1148.0 ns
+   ERROR: split of tile 5 is 100 after a WRITE_LINES header cut by a host reset, expected 64
+   ERROR: response to READ_LINES after a WRITE_LINES cut by a host reset at payload word 6 differs from the model
+   ERROR: response to READ_SPINS after a host reset 88.36 ns into the response differs from the model
+   ERROR: reset flag 0 after a host reset dropped the RESET status (0 of its words taken)
+   ERROR: OPCODE cause 0 after a host reset dropped the status word that reported it (0 of its words taken)
+   ERROR: stat_error 0 after a host reset dropped the status word that reported the OPCODE cause
+
+and from the four-state simulation:
+
+.. code-block:: text
+
+   XCHECK FAIL at 589.660 ns: u_host_if.in_write changed between host_clk edges, the last at 589.370 ns
+   XCHECK FAIL at 589.660 ns: u_host_if.out_open changed between clk edges, the last at 589.500 ns
+   CHECK FAIL: at 144.090 ns: u_host_if.out_flush changed between host_clk edges, the last at 143.370 ns, 26 failures in all
+
+The mend (commit a48d041) closes the FIFO word gates to everything but a
+push, sends the second half of a configuration word whose first half went
+out, takes each reset's assertion through a second two-flop synchronizer for
+the registers that the reset does not clear, gates ``host_in_ready`` with the
+host reset synchronizer and registers each taken word once, and sets the
+causes and reset flag of a dropped status word again, with a toggle from the
+host side for each status word taken. On that commit
+``signoff run signoff/gsa_cluster.toml --only lock,design,bench,coverage,mutants -j 6``
+passed in 20 minutes beside the tile's detailed route:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 122 s
+   PASS  mutants      2 of 2 items passed, 970 s
+         note: survivor 12 (all): rtl/tile/gsa_tile_halo.sv:16: bit 16 of a constant inverted in 'halo <= '0;'
+         note: survivor 111 (control): rtl/tile/gsa_tile.sv:85: '!reset' stuck at 1, in the logic of u_tile[12].cfg_accept
+   figures: bench_sweep_cycles=156 rtl_simulation_s=20.7 lines 99.0% branches 98.7%
+
+Mutants stand at 29 of 30 and 19 of 20, with the two survivors that
+function-2 argues. A first run on the mended RTL before the new bench run
+drew one more survivor, a bit of the causes that a dropped status word sets
+again (``reported_causes``), which the new run catches. The four-state
+simulation passes on the mended RTL with 426 changes of the four qualifiers,
+each at an edge, and fails with the fault patch
+``tests/xcheck/faults/async_out_flush.patch``. Gate-level simulation of the
+new run and its netlist forms were not run here; they run in the sign-off
+runs of a top built from this RTL.
