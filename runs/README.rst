@@ -611,6 +611,24 @@ something is linked from the first column.
      - 
      - pass
      - VSS drop 1.57%; 38 minutes with 12 jobs; flow taken back at 122ebd7
+   * - `tile-rebuild-7 <tile_signoff.rst>`_
+     - 1a9d496
+     - tile from an empty build folder, synthesis to views, on the flow of 122ebd7
+     - +5.28 (ECO's own timing, after repair)
+     - 0
+     - -10.05 (ECO's own timing, before repair)
+     - 0
+     - 0 markers
+     - every ECO figure of tile-rebuild-5; 2 h 51 min to final on a slower machine, 6 for views
+   * - `tile-signoff-11 <tile_signoff.rst>`_
+     - 70205b1
+     - tile, whole sign-off run on the tile of tile-rebuild-7, with the cluster bench of a48d041
+     - +2.9
+     - 0
+     - +2.9 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed, timing and area of tile-signoff-9; 45 minutes with 3 jobs
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -716,3 +716,52 @@ round clean but missed hold at FF by 0.7 ps in its sign-off run
 (cluster-signoff-10), so the flow went back to the ECO route that builds
 the tile of tile-signoff-9 (commit 122ebd7). This record, like
 tile-signoff-8, stands for a tile that the present flow does not build.
+
+tile-rebuild-7
+--------------
+
+The build folder was gone again, so the flow of commit 122ebd7 (the ECO route
+of b9b4f96) rebuilt the tile from an empty folder on commit 1a9d496, on four
+threads, while the host interface's RTL changed in the top. The tile's RTL
+did not change. Synthesis to the detailed route took 2 hours 23 minutes, the
+ECO and final stage 28 minutes and the three views 6:
+
+.. code-block:: text
+
+   detailed route, markers        9,486, 1,654, 1,174, 64, 8, 8, 0
+   ECO before repair              setup -11.34 ps, hold -10.05 ps; setup +5.28 ps after
+   ECO                            136 halo inputs with a delay cell
+   eco: 985 nets to route again, 569 of them only for lying over changed cells
+   ECO detailed route, markers    4,042, 154, 65, 4, 4, 0
+
+These are the figures of tile-rebuild-5. The detailed route alone took
+2 hours, against 51 minutes in tile-rebuild-2 with the same markers, so this
+machine is slower.
+
+tile-signoff-11
+---------------
+
+The whole command on the tile of tile-rebuild-7 (commit 70205b1), 45 minutes
+with 3 jobs beside the top's placement, tree and global route. The tile's
+gate-level and mutant runs use the cluster bench with its new run
+``host_reset_phase``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1386 s
+   PASS  drc          3 of 3 items passed, 2399 s
+   PASS  gatesim      22 of 22 items passed, 2426 s
+   PASS  mutants      2 of 2 items passed, 2674 s
+         note: survivor 5 (all): rtl/lib/gsa_clock_gate.sv:8: g_lane[0].u_generator.u_gate.test_enable stuck at 1 at pin SE of u_sum_gate.u_icg
+         note: survivor 8 (all): rtl/tile/gsa_tile_halo.sv:16: reset stuck at 0 as the condition of 'halo <= '0;', in the logic of u_east.halo
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.5911e+05 power_mw=3.4524
+            setup_slack_ns=0.002899 hold_slack_ns=0.002913 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Setup +2.90 ps, hold +2.91 ps, cell area and wire length equal tile-signoff-4
+and tile-signoff-9, and the mutants check keeps its two survivors, so the
+tile in the flow signs off again after the top's RTL change. Power reads
+3.452 mW against 3.457 mW in tile-signoff-9. The tile's bench runs inside the
+cluster bench, whose RTL and runs changed, and that difference in activity
+was not traced further.
