@@ -629,6 +629,16 @@ something is linked from the first column.
      - 
      - pass
      - SIGNOFF PASS, 27 passed, timing and area of tile-signoff-9; 45 minutes with 3 jobs
+   * - `cluster-rebuild-3 <cluster_route.rst>`_
+     - 70205b1
+     - top from an empty build folder on the RTL of a48d041 and the views of tile-rebuild-7;
+       placement to detailed route, stopped in the detailed route
+     - -41.8 (global route, tile 9's configuration inputs)
+     - -125.4
+     - -7.3 (FF, global route)
+     - 0
+     - 5 markers after seven passes, not finished
+     - 416 hold buffers at global route; 659,924 um of wire
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -851,3 +851,68 @@ about 0.7 ps short of hold at FF by that round's own timing, which
 cluster-signoff-10 confirmed. The routed picture of this top:
 
 .. image:: images/cluster_rebuild2_routed.png
+
+cluster-rebuild-3
+-----------------
+
+The first top on the RTL of a48d041, which mends four reset defects of the
+host interface (function-4), built by ``flow/signoff_run.sh build`` on
+commit 70205b1 from an empty build folder, on the views of tile-rebuild-7
+and the flow of 122ebd7. By the RTL the host interface and decoder gained
+about 85 flops: 65 that register each taken host word, three two-flop reset
+synchronizers, the status-taken toggle with its synchronizer and status
+flags, and nine status registers in the decoder. Stage times in minutes on this machine, which
+is slower than that of cluster-rebuild-2:
+
+.. code-block:: text
+
+   synthesis 1.6   floorplan 1.6   placement 7.6   tree 3.9   global route 42.2
+
+Placement read setup +7.1 ps at SS and 68.4% utilization of the core. The
+tree stage inserted 2,308 hold buffers and ended with setup +0.12 ps and
+hold +9.54 ps in its own timing (10 ps hold margin). The global route had no
+overflow (7.35% of the resources used, 659,924 um of wire against 657,107 um
+in cluster-rebuild-2) and inserted 416 hold buffers, where cluster-rebuild-2
+inserted 591. Its hold repair ended short of its margin:
+
+.. code-block:: text
+
+   final |  0 | 416 |  0 | +0.0% | -7.405 | -13.979 | g_pair[1].g_column[0].u_column/g_ram[0].write$_SDFF_PP0_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The global route's setup repair left the worst path where it began. The
+stage report on its database (``make stage-report-cluster STAGE=5_1_grt``,
+parasitics from the global route) reads:
+
+.. code-block:: text
+
+   slow setup: worst slack -41.8 ps, total negative slack -125.4 ps, 7 endpoints failing
+   slow hold: worst slack 24.1 ps, total negative slack 0.0 ps, 0 endpoints failing
+   fast hold: worst slack -7.3 ps, total negative slack -10.5 ps, 2 endpoints failing
+   u_tile[9]/cfg_data[27] (gsa_tile)     807.01  848.80  -41.79 (VIOLATED)
+   u_tile[9]/cfg_addr[6] (gsa_tile)      858.18  881.30  -23.12 (VIOLATED)
+   u_tile[9]/cfg_addr[5] (gsa_tile)      841.94  861.16  -19.22 (VIOLATED)
+
+Every failing setup endpoint is a configuration input of tile 9, which the
+RTL change did not touch. Its full paths were not read, so the cause (the
+row stage's placement or its clock arrival) is open. The signed-off top of
+the earlier RTL left its ECO rounds at setup +12.4 ps, its worst endpoint
+also a tile's configuration input (``u_tile[15]/cfg_data[1]``,
+cluster-signoff-8). Its global route's figures were not compared with these.
+
+The detailed route on twelve threads began at 22:53 UTC. It ran beside a
+clean-clone CI run for half an hour and passed through these marker counts
+in its first 1 hour 50 minutes:
+
+.. code-block:: text
+
+   detailed route     markers 13,473, 1,879, 1,079, 61, 6, 5, 5
+
+cluster-rebuild-2 routed the earlier RTL's top with 13,162, 1,686, 1,195, 6
+and 0. The build was still in its detailed route when this record was
+written, and it stops there: the ECO rounds, the final stage, the top's
+sign-off run and the scripts have not run on this RTL, and no routed picture
+of this top exists yet. The placed top (``make report-cluster`` on its
+placement, setup +7.1 ps at SS):
+
+.. image:: images/cluster_rebuild3_placed.png

@@ -13,11 +13,13 @@ interface*, both under `doc/`.
 
 ![Top after routing and four ECO rounds, run cluster-eco-9, as signed off in cluster-signoff-8](runs/images/cluster_routed.png)
 
-**The tile is signed off; the top passes every check but one n-well item
-that the command cannot judge inside a hardened block.** The tile's whole
+**The tile is signed off. The top of the RTL of f24e20c passes every check
+but one n-well item that the command cannot judge inside a hardened block;
+the top of the present RTL (a48d041) is not yet signed off.** The tile's whole
 sign-off run (tile-signoff-4, commit b96e210, repeated on rebuilt tiles as
-tile-signoff-5, tile-signoff-6 and, on the flow of b9b4f96, tile-signoff-9)
-ends in SIGNOFF PASS. The top was built
+tile-signoff-5, tile-signoff-6 and, on the flow of b9b4f96, tile-signoff-9,
+and on a tile rebuilt from an empty folder with the cluster bench of a48d041,
+tile-signoff-11) ends in SIGNOFF PASS. The top was built
 on the tile's views with its scan chains stitched through the top's own
 flops at both ends of the row, routed, and taken through four ECO rounds on
 its routed database: a clock edit with hold repair, leaf splits, later clock
@@ -35,8 +37,19 @@ views stopped in the second ECO round (cluster-eco-10). A second top, with
 a rule that routes again the kept nets whose wires meet a pin on a
 global-route grid line, routed every round clean (cluster-rebuild-2), but
 its sign-off run failed on hold at FF by 0.7 ps at one SRAM write enable and on the VSS
-drop, 1.57% against 1.5% (cluster-signoff-10). The RTL is frozen at commit
-f24e20c.
+drop, 1.57% against 1.5% (cluster-signoff-10). The RTL was frozen at commit
+f24e20c, and every layout figure here is of that RTL.
+
+**The host interface's RTL changed at commit a48d041, and the top is not yet
+built or signed off on it.** Four reset defects were mended there: a host
+reset in mid-traffic could run a word that the host never sent as a command
+or leave a spin word half written, a reset's asynchronous assertion reached
+registers that it does not clear, a host reset still took a word at its first
+edge, and a status word dropped by a host reset lost the causes and reset
+flag that it reported. Each has a test that fails on f24e20c and passes on
+a48d041 (function-4). The change lies in the top alone (`gsa_host_if`,
+`gsa_async_fifo`, `gsa_packet_decoder`), so the tile's RTL and layout are
+unchanged.
 
 ## Targets and results
 
@@ -49,7 +62,7 @@ and the project's scripts on that database (cluster-checks-6), which repeated
 every figure of cluster-signoff-7 and cluster-checks-5 on the database before
 (built at 8a1c82d, record run of `runs/signoff.csv` at 4dc4e08). The two
 databases differ in two scan input buffers (cluster-eco-9). The mutant figures
-of the cluster are from f24e20c. The flow of commit b9b4f96 (the flow
+of the cluster are from f24e20c and came out the same on a48d041 (function-4). The flow of commit b9b4f96 (the flow
 of b2dee7b) rebuilt the tile from its ECO onward and the top from synthesis
 in a kept build folder (tile-rebuild-5, cluster-rebuild-1), and its runs on
 that build (tile-signoff-9, cluster-signoff-9, cluster-checks-7) repeated
@@ -90,7 +103,9 @@ mutant figures and every script's figure.
 
 Closed: the specification, interface and review table; the bit-exact reference
 model, the self-checking cluster testbench and the tile testbench; the offline
-packer and its cases; the RTL of both levels, frozen at f24e20c; constraints
+packer and its cases; the RTL of both levels, frozen at f24e20c, and the host
+interface's reset mend of a48d041 with its tests, whose function checks pass
+(function-4); constraints
 for both modes at both levels; the tile from RTL to GDS with hand-off views
 (LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist,
 SPEF and SDC), signed off whole in tile-signoff-4; the view check against the
@@ -113,6 +128,17 @@ cluster-signoff-9, cluster-checks-7, commit b9b4f96).
 
 Open:
 
+- The top on the RTL of a48d041. Its build and sign-off runs have not
+  finished, so the top's hand-off views, its sign-off verdict and every top
+  figure in the table are of the RTL of f24e20c, whose host interface has
+  the four defects that function-4 records. A top on the new RTL was built from
+  an empty folder as far as its detailed route (cluster-rebuild-3): placement
+  at setup +7.1 ps, the global route without overflow but at setup -41.8 ps
+  at SS on seven configuration inputs of tile 9 and hold -7.3 ps at FF, and
+  the detailed route at 5 markers after seven passes when the build was
+  stopped. Its ECO rounds, final stage, sign-off run and the scripts are the
+  next work. The tile signs off again with the new cluster bench
+  (tile-signoff-11).
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
@@ -227,7 +253,8 @@ Open:
 
 RTL freeze was declared at commit f24e20c, after the tile's sign-off runs
 called for no RTL change. Later RTL changes need a reason from a report, a
-review or a failing test. The tile's final cell area is 3,629.1 um2 (run
+review or a failing test. The host interface changed at a48d041 for the
+defects that the tests of function-4 show on f24e20c. The tile's final cell area is 3,629.1 um2 (run
 tile-signoff-4). At 60% utilization that asks for a core of 6,049 um2; the
 tile's core is 6,169 um2 (59.4%) in a 61.506 x 106.110 um die, which is kept.
 
