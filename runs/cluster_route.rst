@@ -894,8 +894,10 @@ parasitics from the global route) reads:
    u_tile[9]/cfg_addr[5] (gsa_tile)      841.94  861.16  -19.22 (VIOLATED)
 
 Every failing setup endpoint is a configuration input of tile 9, which the
-RTL change did not touch. Its full paths were not read, so the cause (the
-row stage's placement or its clock arrival) is open. The signed-off top of
+RTL change did not touch. The full paths were read in the next session by a
+timing script outside the repository on the global route's database
+(parasitics from the global route, SS), and the cause is the launching
+register's clock (paths-grt-1 below). The signed-off top of
 the earlier RTL left its ECO rounds at setup +12.4 ps, its worst endpoint
 also a tile's configuration input (``u_tile[15]/cfg_data[1]``,
 cluster-signoff-8). Its global route's figures were not compared with these.
@@ -916,3 +918,56 @@ of this top exists yet. The placed top (``make report-cluster`` on its
 placement, setup +7.1 ps at SS):
 
 .. image:: images/cluster_rebuild3_placed.png
+
+paths-grt-1
+-----------
+
+The setup misses of cluster-rebuild-3's global route, read with OpenSTA on
+its database (``5_1_grt.odb``, parasitics estimated from the global route,
+SS) by short scripts outside the repository; no cell or wire was changed.
+The worst path:
+
+.. code-block:: text
+
+   g_pair[4].u_row_stage/bus_data_out[27]$_DFF_P_/CLK   clock arrival 673.1 ps
+     u_bus_gate.u_icg/CLK 432.3, GCLK 518.6 (ICGx1, 9.2 fF, slew 142.9 ps)
+   .../QN 779.7 -> _473_ (INVx4) 800.5 -> wire 48.3 ps, slew 154.9 ps
+   u_tile[9]/cfg_data[27]                               arrival 848.8 ps
+   u_tile[9]/clk 290.7 ps, tile setup 486.4 ps, required 807.0, slack -41.8 ps
+
+The same register reaches tile 8 through a buffer that the repair added
+(pin slew 33.5 ps, tile setup 440.6 ps, slack +6.7 ps). The clock arrivals
+at the 64 bus data registers of each row stage, and at each stage's bus
+clock gate, at SS:
+
+.. code-block:: text
+
+   row stage   registers          gate CLK   gate GCLK
+   0           518.4 to 549.9     339.6      377.9
+   1           532.8 to 549.2     363.8      401.4
+   2           555.1 to 572.5     333.1      413.6
+   3           568.3 to 577.5     337.1      418.5
+   4           671.3 to 687.3     432.3      518.6
+   5           556.2 to 571.7     338.1      414.6
+   6           523.3 to 542.4     353.8      391.7
+   7           530.6 to 554.5     391.5      428.4
+
+Row stage 4's registers are clocked about 100 ps after the others'. The
+trunk (``flow/gsa_cluster/clock.tcl``) hangs every clock gate on the gate
+net of the column in which the gate lies. Row stage 4's bus gate was placed
+at x = 568.5 um, inside column 8, where the control band's gates also lie:
+that column's gate net carries 90 gates (the output FIFO's word gates, the
+decoder's and the host interface's among them) under nine buffers in two
+levels, while each other row stage's gate is the only gate of its column's
+net (none to three buffers). The gate's clock pin thus arrives 41 to 99 ps
+after the other row stages' gates, and its ICGx1, which the flow may not
+resize (``ICG*`` is in the don't-use list), drives the gated tree's root
+BUFx24 with a 143 ps slew. Every other tile's configuration inputs read
++0.9 to +42.8 ps.
+
+The build went on to its detailed route and ECO rounds unchanged, whose
+repairs buffer the data leg and whose first clock edit takes faster flavours
+for the clock cells of late registers. A row stage's gate that joins the
+control band's gate net is a weakness of the trunk script that this build
+keeps; giving each row stage's gate a net of its own would change the tree
+and every stage after it.
