@@ -632,13 +632,25 @@ something is linked from the first column.
    * - `cluster-rebuild-3 <cluster_route.rst>`_
      - 70205b1
      - top from an empty build folder on the RTL of a48d041 and the views of tile-rebuild-7;
-       placement to detailed route, stopped in the detailed route
-     - -41.8 (global route, tile 9's configuration inputs)
-     - -125.4
-     - -7.3 (FF, global route)
+       placement to global route, then (405f4e3, 8f0c4a7) detailed route and ECO rounds
+     - -41.8 (global route, tile 9's configuration inputs); +6.47 (first round's own timing)
+     - -125.4 (global route)
+     - -7.3 (FF, global route); -2.07 (first round's own timing)
      - 0
-     - 5 markers after seven passes, not finished
+     - detailed route and first round 0 markers; second round stopped with DRT-1231 without
+       the grid-contact rule; with it (8f0c4a7) the second round routed 5,568 nets to 0 markers; third round
+       not finished
      - 416 hold buffers at global route; 659,924 um of wire
+   * - `paths-grt-1 <cluster_route.rst>`_
+     - 405f4e3, database of cluster-rebuild-3's global route
+     - probe of the setup misses at tile 9: row stage 4's bus registers are clocked about 100 ps
+       after the other row stages', their gate sharing column 8's gate net with the control band
+     - -41.8
+     - 
+     - 
+     - 
+     - 
+     - no change to the design or flow
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

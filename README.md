@@ -40,8 +40,8 @@ its sign-off run failed on hold at FF by 0.7 ps at one SRAM write enable and on 
 drop, 1.57% against 1.5% (cluster-signoff-10). The RTL was frozen at commit
 f24e20c, and every layout figure here is of that RTL.
 
-**The host interface's RTL changed at commit a48d041, and the top is not yet
-built or signed off on it.** Four reset defects were mended there: a host
+**The host interface's RTL changed at commit a48d041; the top's build on it
+has reached its ECO rounds, and the top is not signed off on it.** Four reset defects were mended there: a host
 reset in mid-traffic could run a word that the host never sent as a command
 or leave a spin word half written, a reset's asynchronous assertion reached
 registers that it does not clear, a host reset still took a word at its first
@@ -132,12 +132,18 @@ Open:
   finished, so the top's hand-off views, its sign-off verdict and every top
   figure in the table are of the RTL of f24e20c, whose host interface has
   the four defects that function-4 records. A top on the new RTL was built from
-  an empty folder as far as its detailed route (cluster-rebuild-3): placement
-  at setup +7.1 ps, the global route without overflow but at setup -41.8 ps
-  at SS on seven configuration inputs of tile 9 and hold -7.3 ps at FF, and
-  the detailed route at 5 markers after seven passes when the build was
-  stopped. Its ECO rounds, final stage, sign-off run and the scripts are the
-  next work. The tile signs off again with the new cluster bench
+  an empty folder (cluster-rebuild-3): placement at setup +7.1 ps; the global
+  route without overflow but at setup -41.8 ps at SS on tile 9's
+  configuration inputs, which paths-grt-1 traces to row stage 4's bus clock
+  gate, placed in column 8 and clocked on that column's gate net with the
+  control band's 90 gates (about 100 ps after the other row stages'); the
+  detailed route and the first ECO round clean, setup +12.6 ps at SS on the
+  extracted routed database after the round's clock edit and hold -2.07 ps at FF in
+  the round's own timing. The second round stopped with DRT-1231 without the
+  grid-contact rule, which the flow gives the second and third rounds from
+  commit 8f0c4a7; with it the second round routed to no marker. The third
+  and fourth rounds, the final stage, the sign-off run and the scripts are
+  the next work. The tile signs off again with the new cluster bench
   (tile-signoff-11).
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
