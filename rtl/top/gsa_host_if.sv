@@ -392,9 +392,13 @@ module gsa_host_if #(
     end
   end
 
-  // status words taken at host_out, told to the core by a toggle
+  // status words taken at host_out, told to the core by a toggle. A core reset
+  // clears the decoder's count of status words made, so a word loaded before it
+  // no longer counts when it is taken.
   always_ff @(posedge host_clk) begin
-    if (out_slot_free && out_pad) begin
+    if (core_reset_seen) begin
+      out_status <= 1'b0;
+    end else if (out_slot_free && out_pad) begin
       out_status <= 1'b0;
     end else if (out_load) begin
       out_status <= (out_remaining != 16'd0) && out_status_header;
