@@ -138,11 +138,10 @@ export CLOCK_SINK_SLEW = 60
 export ECO_HOLD_ROUNDS = 3
 # every signal net of a cell with a net to route again is routed again (eco_route.tcl)
 export ECO_REROUTE_CELL_NETS = 1
-# ECO_REROUTE_GRID_CONTACTS (eco_route.tcl) stays unset here, so the first round runs without
-# it, as the signed-off top of f24e20c's RTL was built; rules.mk sets it for the second and
-# third rounds, one of which stopped with DRT-1231 without it (cluster-rebuild-3). On the
-# views of the tile that keeps its clock wires it routed every round clean, and that top
-# missed hold at FF by 0.7 ps at an SRAM's write enable (cluster-rebuild-2, cluster-signoff-10).
+# ECO_REROUTE_GRID_CONTACTS (eco_route.tcl) is set by rules.mk for every round that routes,
+# since a round stopped with DRT-1231 without it (cluster-rebuild-3). On the views of the
+# tile that keeps its clock wires it routed every round clean, and that top missed hold at
+# FF by 0.7 ps at an SRAM's write enable (cluster-rebuild-2, cluster-signoff-10).
 # the setup repair removes no buffer, since the merge of two nets' global routes that a removal
 # makes stopped the third round with GRT-0703 (eco_route.tcl)
 export ECO_KEEP_BUFFERS = 1

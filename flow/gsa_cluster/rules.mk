@@ -118,13 +118,13 @@ $(CLUSTER_BUILD)/stamps/route: FORCE | $(CLUSTER_BUILD)/grt.done
 	$(call cluster_stamp,$(CLUSTER_ROUTE_INPUTS),design tile views corners routing,$(CLUSTER_DONT_USE) $(CLUSTER_ROUTE_THREADS))
 
 $(CLUSTER_BUILD)/stamps/eco: FORCE | $(CLUSTER_BUILD)/route.done
-	$(call cluster_stamp,$(CLUSTER_ECO_INPUTS),design tile views corners clock tree routing clock eco rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO) $(CLUSTER_ECO_THREADS))
+	$(call cluster_stamp,$(CLUSTER_ECO_INPUTS),design tile views corners clock tree routing clock eco rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO) $(CLUSTER_ECO_THREADS) $(CLUSTER_GRID_CONTACTS))
 
 $(CLUSTER_BUILD)/stamps/eco2: FORCE | $(CLUSTER_BUILD)/eco.done
-	$(call cluster_stamp,$(CLUSTER_ECO2_INPUTS),design tile views corners clock tree routing rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS) $(CLUSTER_LATE_CONTACTS))
+	$(call cluster_stamp,$(CLUSTER_ECO2_INPUTS),design tile views corners clock tree routing rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS) $(CLUSTER_GRID_CONTACTS))
 
 $(CLUSTER_BUILD)/stamps/eco3: FORCE | $(CLUSTER_BUILD)/eco2.done
-	$(call cluster_stamp,$(CLUSTER_ECO3_INPUTS),design tile views corners clock tree routing rerouting eco early eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS) $(CLUSTER_LATE_CONTACTS))
+	$(call cluster_stamp,$(CLUSTER_ECO3_INPUTS),design tile views corners clock tree routing rerouting eco early eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS) $(CLUSTER_GRID_CONTACTS))
 
 $(CLUSTER_BUILD)/stamps/eco4: FORCE | $(CLUSTER_BUILD)/eco3.done
 	$(call cluster_stamp,$(CLUSTER_ECO4_INPUTS),design tile views corners swap eco,$(CLUSTER_DONT_USE))
@@ -178,12 +178,11 @@ $(CLUSTER_BUILD)/route.done: $(CLUSTER_BUILD)/stamps/route
 # nets again, on CLUSTER_ECO_THREADS.
 CLUSTER_ECO ?= route
 CLUSTER_ECO_THREADS ?= $(CLUSTER_ROUTE_THREADS)
-# The second and third rounds also route again every kept net whose wiring meets one of its
+# Every round that routes also routes again each kept net whose wiring meets one of its
 # pins' M2 shapes in a strip that holds a global-route grid line (ECO_REROUTE_GRID_CONTACTS,
 # the cause of DRT-1231 that drt-access-1 found): on the RTL of a48d041 the second round
-# stopped without it on a scan input of the sequencer (cluster-rebuild-3). The first round
-# keeps the rule off, as the signed-off top of the earlier RTL was built.
-CLUSTER_LATE_CONTACTS := ECO_REROUTE_GRID_CONTACTS=1
+# stopped without it on a scan input of the sequencer (cluster-rebuild-3).
+CLUSTER_GRID_CONTACTS := ECO_REROUTE_GRID_CONTACTS=1
 $(CLUSTER_BUILD)/eco.done: $(CLUSTER_BUILD)/stamps/eco
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_names.tcl) RUN_LOG_NAME_STEM=5_4_eco_names
 	$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) RUN_LOG_NAME_STEM=5_4_eco_parasitics \
@@ -194,7 +193,7 @@ $(CLUSTER_BUILD)/eco.done: $(CLUSTER_BUILD)/stamps/eco
 	  ECO_INPUT=5_4_eco_clock.odb
 ifeq ($(CLUSTER_ECO),route)
 	$(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_tree.tcl)
+	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_swap.odb $(CLUSTER_GRID_CONTACTS) ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_tree.tcl)
 endif
 	touch $@
 
@@ -212,7 +211,7 @@ $(CLUSTER_BUILD)/eco2.done: $(CLUSTER_BUILD)/stamps/eco2
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_first.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_first.odb $(CLUSTER_LATE_CONTACTS) ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_leaves.tcl)
+	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_first.odb $(CLUSTER_GRID_CONTACTS) ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_leaves.tcl)
 	touch $@
 
 # Third ECO round, on the second round's result with parasitics extracted from it, in flow
@@ -229,7 +228,7 @@ $(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_named.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath flow/lib/eco_route.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_named.odb $(CLUSTER_LATE_CONTACTS) ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_early.tcl)
+	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_named.odb $(CLUSTER_GRID_CONTACTS) ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_early.tcl)
 	touch $@
 
 # Fourth ECO round, in variant eco4: threshold swaps alone (eco_swap.tcl) on the third
