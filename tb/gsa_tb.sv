@@ -7,6 +7,7 @@ module gsa_tb;
 
   localparam real HOST_PERIOD = 2.0;
   localparam int CASE_WORDS = 65536;
+  localparam int STATUS_ANSWER_CYCLES = 100;
 
   // clocks and resets
   real core_period = 1.0;
@@ -1237,6 +1238,109 @@ module gsa_tb;
       fail("error cause back after a host reset, although its status word had been taken");
   endtask
 
+  // header taken, status word held
+  task automatic status_word_held();
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge host_clk);
+      #(0.1);
+      edges++;
+      if (edges > 100)
+        abort("status word not presented on host_out after its header was taken");
+    end while (!(board.rx_words.size() == 1 && host_out_valid === 1'b1));
+  endtask
+
+  task automatic answered_status_read(string name);
+    int edges;
+    board.send_word(cmd_plain(OP_READ_STATUS), {"READ_STATUS ", name}, RESULT_OK);
+    edges = 0;
+    while (!board.idle() && edges < STATUS_ANSWER_CYCLES) begin
+      @(posedge host_clk);
+      edges++;
+    end
+
+    // a host reset frees a decoder that still waits for an earlier status word, so that the later sections run
+    if (!board.idle()) begin
+      fail($sformatf("READ_STATUS %s not answered within %0d host_clk cycles, %0d of its 2 words taken",
+                     name, STATUS_ANSWER_CYCLES, board.rx_words.size()));
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      host_reset_pulse(4.0);
+      wait_host_ready();
+      return;
+    end
+    if (board.last_response.size() == 2 && board.last_response[1][4] !== 1'b0)
+      fail($sformatf("reset flag 1 in the status word of READ_STATUS %s", name));
+  endtask
+
+  // a status word held at host_out through a core reset is taken once, then the RESET status
+  task automatic status_held_through_core_reset();
+    int holds [3] = '{10, 150, 2000};
+    int reset_holds [2] = '{20, 600};
+    word_t reset_status;
+    reset_status = response_header(OP_READ_STATUS, 1, RESULT_RESET);
+
+    for (int k = 0; k < 3; k++) begin
+      int resets_before;
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      out_ready_words = 1;
+      out_ready_mode = 3;
+      board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS held through a core reset", RESULT_OK);
+      status_word_held();
+      resets_before = board.reset_responses;
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      core_reset_pulse(random_ns(3.0, 6.0));
+      host_cycles(holds[k]);
+      out_ready_mode = 0;
+      wait_idle();
+      if (board.reset_responses != resets_before + 1)
+        fail("no RESET status after a status word held through a core reset");
+      answered_status_read($sformatf("after a status word held %0d host_clk cycles through a core reset", holds[k]));
+
+      if (board.errors != errors_before)
+        break;
+    end
+
+    // the RESET status of one core reset held through the next
+    for (int k = 0; k < 2; k++) begin
+      int resets_before;
+      int errors_before;
+
+      errors_before = board.errors;
+      wait_idle();
+      shift_host_clock();
+      out_ready_mode = 2;
+      resets_before = board.reset_responses;
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      core_reset_pulse(random_ns(3.0, 6.0));
+      wait_response_presented();
+      if (host_out_data !== reset_status)
+        fail($sformatf("response %h presented after a core reset, expected the RESET status", host_out_data));
+      out_ready_words = 1;
+      out_ready_mode = 3;
+      status_word_held();
+      #(random_ns(0.05, 1.95));
+      clear_of_clk_edge();
+      core_reset_pulse(random_ns(3.0, 6.0));
+      host_cycles(reset_holds[k]);
+      out_ready_mode = 0;
+      wait_idle();
+      if (board.reset_responses != resets_before + 2)
+        fail("RESET status missing after a RESET status word held through a second core reset");
+      answered_status_read($sformatf("after a RESET status word held %0d host_clk cycles through a core reset", reset_holds[k]));
+
+      if (board.errors != errors_before)
+        break;
+    end
+  endtask
+
   // a word presented while host_rst_n falls between a falling and a rising edge of host_clk
   task automatic word_through_host_reset();
     for (int k = 0; k < 8; k++) begin
@@ -1494,6 +1598,8 @@ module gsa_tb;
       word_through_host_reset();
     if (part_name == "" || part_name == "status")
       status_dropped_by_host_reset();
+    if (part_name == "" || part_name == "held")
+      status_held_through_core_reset();
     if (part_name == "" || part_name == "header")
       header_cut_by_host_reset();
     if (part_name == "" || part_name == "payload")
