@@ -56,7 +56,8 @@ bench run, test or flow run that covers the case.
      - Every header carries its length, the host side counts packet words,
        an interrupted packet is discarded to its end, a presented word stays
        until taken, and a ``RESET`` status response follows.
-     - bench ``core_reset``, ``host_reset``
+     - bench ``core_reset``, ``host_reset``, ``host_reset_phase`` (a status
+       word held at ``host_out`` through a core reset)
    * - R6
      - Gated registers miss a synchronous reset, and stale lines write over
        the next anneal.

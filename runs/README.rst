@@ -681,6 +681,11 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - cluster: lock, design, bench, coverage, mutants, after the host interface mend
      - PARTIAL, all passed; 16 bench items with the new run ``host_reset_phase``, each new test
        failing on f24e20c; mutants 29 of 30 and 19 of 20; lines 99.0%, branches 98.7%
+   * - `function-5 <function.rst>`_
+     - a1e128a
+     - cluster: lock, design, bench, coverage, mutants, after the mend of the held status word
+     - PARTIAL, all passed; the new part ``held`` of ``host_reset_phase`` fails on e7ae25e;
+       mutants 29 of 30 and 19 of 20; lines 99.0%, branches 98.7%
    * - `hierarchy-1 <hierarchy_timing.rst>`_
      - 11f7715
      - project scripts: flat, boundary, clocks, SLVT, on stand-in inputs

@@ -170,3 +170,46 @@ each at an edge, and fails with the fault patch
 ``tests/xcheck/faults/async_out_flush.patch``. Gate-level simulation of the
 new run and its netlist forms were not run here; they run in the sign-off
 runs of a top built from this RTL.
+
+function-5
+==========
+
+The mend of a48d041 counted status words taken at ``host_out`` with a toggle
+on the host side and status words made with a flag in the decoder. A core
+reset clears the decoder's flag, but a status word loaded into ``host_out``
+before the reset kept its mark (``out_status``) and was counted when the
+host took it after the reset's handshake. From then on the two counts
+differed by one, and every later ``READ_STATUS`` sent its header and waited
+for good. The same held for the word of a ``RESET`` status held through a
+second core reset.
+
+The cluster bench's run ``host_reset_phase`` gained the part ``held``: a
+status word held for 10, 150 and 2,000 host cycles through a core reset,
+and a ``RESET`` status word held for 20 and 600 through a second one, each
+followed by a ``READ_STATUS`` that must be answered within 100 host cycles
+with the reset flag at 0. On e7ae25e (the RTL of a48d041) it fails:
+
+.. code-block:: text
+
+   2598.0 ns ERROR: READ_STATUS after a status word held 10 host_clk cycles through a core reset not answered within 100 host_clk cycles, 1 of its 2 words taken
+   2915.0 ns ERROR: READ_STATUS after a RESET status word held 20 host_clk cycles through a core reset not answered within 100 host_clk cycles, 1 of its 2 words taken
+
+The mend (commit 3289113) clears ``out_status`` while ``core_reset_seen``
+is high, so a word loaded before a core reset no longer counts when it is
+taken. On the bench of a1e128a, with that RTL,
+``signoff run signoff/gsa_cluster.toml --only lock,design,bench,coverage,mutants -j 3``
+passed in 30 minutes beside the top's placement and global route and the
+tile's sign-off run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 367 s
+   PASS  coverage     3 of 3 items passed, 381 s
+   PASS  mutants      2 of 2 items passed, 1445 s
+         note: survivor 12 (all): rtl/tile/gsa_tile_halo.sv:16: bit 16 of a constant inverted in 'halo <= '0;'
+         note: survivor 111 (control): rtl/tile/gsa_tile.sv:85: '!reset' stuck at 1, in the logic of u_tile[12].cfg_accept
+   figures: bench_sweep_cycles=156 rtl_simulation_s=27.0 lines 99.0% branches 98.7%
+
+Mutants stand at 29 of 30 and 19 of 20 with the two survivors that
+function-2 argues. Gate-level simulation of the new part runs in the sign-off
+runs of a top built from this RTL.
