@@ -37,6 +37,6 @@ foreach corner {slow fast} {
 }
 close $report
 report_clock_arrival $::env(REPORT_FILE).clock
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $::env(REPORT_FILE).paths
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::env(REPORT_FILE).paths
 report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $::env(REPORT_FILE).paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_FILE).paths
