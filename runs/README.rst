@@ -629,6 +629,16 @@ something is linked from the first column.
      - 
      - pass
      - SIGNOFF PASS, 27 passed, timing and area of tile-signoff-9; 45 minutes with 3 jobs
+   * - `tile-signoff-12 <tile_signoff.rst>`_
+     - a1e128a
+     - tile, whole sign-off run on the tile of tile-rebuild-7, with the cluster RTL of 3289113
+       and its bench
+     - +2.9
+     - 0
+     - +2.9 (FF)
+     - 
+     - pass
+     - SIGNOFF PASS, 27 passed, every figure of tile-signoff-11; 44 minutes with 3 jobs
    * - `cluster-rebuild-3 <cluster_route.rst>`_
      - 70205b1
      - top from an empty build folder on the RTL of a48d041 and the views of tile-rebuild-7;

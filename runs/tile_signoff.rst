@@ -765,3 +765,27 @@ tile in the flow signs off again after the top's RTL change. Power reads
 3.452 mW against 3.457 mW in tile-signoff-9. The tile's bench runs inside the
 cluster bench, whose RTL and runs changed, and that difference in activity
 was not traced further.
+
+tile-signoff-12
+---------------
+
+The whole command on the same tile (tile-rebuild-7, whose stages the content
+stamps kept), with the cluster RTL of 3289113 and the cluster bench of
+a1e128a, whose run ``host_reset_phase`` gained the part ``held``
+(function-5). 44 minutes with 3 jobs beside the top's placement, tree and
+global route:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1561 s
+   PASS  gatesim      22 of 22 items passed, 2418 s
+   PASS  drc          3 of 3 items passed, 2449 s
+   PASS  mutants      2 of 2 items passed, 2650 s
+         note: survivor 5 (all): rtl/lib/gsa_clock_gate.sv:8: g_lane[0].u_generator.u_gate.test_enable stuck at 1 at pin SE of u_sum_gate.u_icg
+         note: survivor 8 (all): rtl/tile/gsa_tile_halo.sv:16: reset stuck at 0 as the condition of 'halo <= '0;', in the logic of u_east.halo
+   figures: synth_cells=26598 cell_area_um2=3629.1 wire_length_um=1.5911e+05 power_mw=3.4524
+            setup_slack_ns=0.002899 hold_slack_ns=0.002913 timed_endpoints=11928
+   SIGNOFF PASS gsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every figure equals tile-signoff-11's, power at 3.452 mW among them, so the
+power difference against tile-signoff-9 does not come from the new part.
