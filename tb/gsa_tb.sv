@@ -1274,6 +1274,16 @@ module gsa_tb;
       fail($sformatf("reset flag 1 in the status word of READ_STATUS %s", name));
   endtask
 
+  // core reset while host_out holds a word, then the host takes it
+  task automatic core_reset_while_held(int hold);
+    #(random_ns(0.05, 1.95));
+    clear_of_clk_edge();
+    core_reset_pulse(random_ns(3.0, 6.0));
+    host_cycles(hold);
+    out_ready_mode = 0;
+    wait_idle();
+  endtask
+
   // a status word held at host_out through a core reset is taken once, then the RESET status
   task automatic status_held_through_core_reset();
     int holds [3] = '{10, 150, 2000};
@@ -1293,12 +1303,7 @@ module gsa_tb;
       board.send_word(cmd_plain(OP_READ_STATUS), "READ_STATUS held through a core reset", RESULT_OK);
       status_word_held();
       resets_before = board.reset_responses;
-      #(random_ns(0.05, 1.95));
-      clear_of_clk_edge();
-      core_reset_pulse(random_ns(3.0, 6.0));
-      host_cycles(holds[k]);
-      out_ready_mode = 0;
-      wait_idle();
+      core_reset_while_held(holds[k]);
       if (board.reset_responses != resets_before + 1)
         fail("no RESET status after a status word held through a core reset");
       answered_status_read($sformatf("after a status word held %0d host_clk cycles through a core reset", holds[k]));
@@ -1326,12 +1331,7 @@ module gsa_tb;
       out_ready_words = 1;
       out_ready_mode = 3;
       status_word_held();
-      #(random_ns(0.05, 1.95));
-      clear_of_clk_edge();
-      core_reset_pulse(random_ns(3.0, 6.0));
-      host_cycles(reset_holds[k]);
-      out_ready_mode = 0;
-      wait_idle();
+      core_reset_while_held(reset_holds[k]);
       if (board.reset_responses != resets_before + 2)
         fail("RESET status missing after a RESET status word held through a second core reset");
       answered_status_read($sformatf("after a RESET status word held %0d host_clk cycles through a core reset", reset_holds[k]));
