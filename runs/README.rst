@@ -649,7 +649,7 @@ something is linked from the first column.
      - 0
      - detailed route and first round 0 markers; second round stopped with DRT-1231 without
        the grid-contact rule; with it (8f0c4a7) the second round routed 5,568 nets to 0 markers; third round
-       not finished
+       stopped and the build not taken further after the RTL change of 3289113
      - 416 hold buffers at global route; 659,924 um of wire
    * - `paths-grt-1 <cluster_route.rst>`_
      - 405f4e3, database of cluster-rebuild-3's global route
@@ -661,6 +661,18 @@ something is linked from the first column.
      - 
      - 
      - no change to the design or flow
+   * - `cluster-rebuild-4 <cluster_route.rst>`_
+     - 2b305e2
+     - top from synthesis in a kept build folder on the RTL of 3289113 and the views of
+       tile-rebuild-7, the grid-contact rule in every ECO round; placement to global route,
+       then detailed route
+     - +32.8 (placement); -10.4 (global route, tile 9's configuration input, the cause of
+       paths-grt-1)
+     - -10.4 (global route)
+     - +2.0 (FF, global route)
+     - 0
+     - detailed route running
+     - 545 hold buffers at global route; 650,702 um of wire
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -15,11 +15,12 @@ interface*, both under `doc/`.
 
 **The tile is signed off. The top of the RTL of f24e20c passes every check
 but one n-well item that the command cannot judge inside a hardened block;
-the top of the present RTL (a48d041) is not yet signed off.** The tile's whole
+the top of the present RTL (3289113) is not yet signed off.** The tile's whole
 sign-off run (tile-signoff-4, commit b96e210, repeated on rebuilt tiles as
 tile-signoff-5, tile-signoff-6 and, on the flow of b9b4f96, tile-signoff-9,
 and on a tile rebuilt from an empty folder with the cluster bench of a48d041,
-tile-signoff-11) ends in SIGNOFF PASS. The top was built
+tile-signoff-11, and with the cluster RTL and bench of 3289113 and a1e128a,
+tile-signoff-12) ends in SIGNOFF PASS. The top was built
 on the tile's views with its scan chains stitched through the top's own
 flops at both ends of the row, routed, and taken through four ECO rounds on
 its routed database: a clock edit with hold repair, leaf splits, later clock
@@ -40,14 +41,18 @@ its sign-off run failed on hold at FF by 0.7 ps at one SRAM write enable and on 
 drop, 1.57% against 1.5% (cluster-signoff-10). The RTL was frozen at commit
 f24e20c, and every layout figure here is of that RTL.
 
-**The host interface's RTL changed at commit a48d041; the top's build on it
-has reached its ECO rounds, and the top is not signed off on it.** Four reset defects were mended there: a host
+**The host interface's RTL changed at commits a48d041 and 3289113; the
+top's build on the RTL of 3289113 (cluster-rebuild-4) has not finished,
+and the top is not signed off on it.** Four reset defects were mended at
+a48d041: a host
 reset in mid-traffic could run a word that the host never sent as a command
 or leave a spin word half written, a reset's asynchronous assertion reached
 registers that it does not clear, a host reset still took a word at its first
 edge, and a status word dropped by a host reset lost the causes and reset
 flag that it reported. Each has a test that fails on f24e20c and passes on
-a48d041 (function-4). The change lies in the top alone (`gsa_host_if`,
+a48d041 (function-4). At 3289113 a status word that `host_out` held through
+a core reset no longer leaves every later `READ_STATUS` unanswered; its
+test fails on a48d041's RTL and passes on 3289113 (function-5). The change lies in the top alone (`gsa_host_if`,
 `gsa_async_fifo`, `gsa_packet_decoder`), so the tile's RTL and layout are
 unchanged.
 
@@ -104,8 +109,8 @@ mutant figures and every script's figure.
 Closed: the specification, interface and review table; the bit-exact reference
 model, the self-checking cluster testbench and the tile testbench; the offline
 packer and its cases; the RTL of both levels, frozen at f24e20c, and the host
-interface's reset mend of a48d041 with its tests, whose function checks pass
-(function-4); constraints
+interface's reset mends of a48d041 and 3289113 with their tests, whose
+function checks pass (function-4, function-5); constraints
 for both modes at both levels; the tile from RTL to GDS with hand-off views
 (LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist,
 SPEF and SDC), signed off whole in tile-signoff-4; the view check against the
