@@ -221,10 +221,11 @@ Open:
   is in the ECO route (`ECO_REROUTE_GRID_CONTACTS`, commit cc823e1, with a
   unit test in `tests/test_grid_contacts.py`). On the views of the tile that
   keeps clock wires it routed every round of the top clean, adding 167, 819
-  and 895 nets to the three rounds (cluster-rebuild-2). No level sets it in
-  the present flow, because that top did not sign off (previous item), and
-  the cell-nets rule stays, since no run has shown that the grid rule alone
-  suffices.
+  and 895 nets to the three rounds (cluster-rebuild-2). The top's second
+  round on the RTL of a48d041 stopped with DRT-1231 without it
+  (cluster-rebuild-3), so the top's flow sets it in every round that routes
+  (commits 8f0c4a7, 2b305e2); the tile's flow does not. The cell-nets rule
+  stays, since no run has shown that the grid rule alone suffices.
 - The rule that routes again the nets whose wires lie over changed cells
   counts M2 wires and the kit's V1 and V2 vias, but not vias that the
   router makes for a block (such as those of a non-default rule). The
@@ -240,9 +241,9 @@ Open:
   and M7 needs a new top and was not tried.
 - `make signoff` from a clean clone has not run on the present flow, whose
   last whole run from an empty folder is make-signoff-1 (commit 2724211).
-  The present flow (commit 122ebd7) differs from that of b9b4f96 only by the
-  grid-contact rule, which no level sets, and by that rule's file in the
-  ECO stages' content stamps; it was not run itself.
+  The present flow (commit 2b305e2) differs from that of b9b4f96 by the
+  grid-contact rule, which the top's ECO rounds set, and by that rule's file
+  in the ECO stages' content stamps; no top of it has finished.
   The flow of b9b4f96 ran in a kept build folder, by
   the same steps (`flow/signoff_run.sh build`, then the sign-off run and the
   scripts): the content stamps kept the tile's stages up to its detailed
