@@ -671,7 +671,7 @@ something is linked from the first column.
      - -10.4 (global route)
      - +2.0 (FF, global route)
      - 0
-     - detailed route running
+     - detailed route 0 markers (105.9 minutes); ECO rounds running
      - 545 hold buffers at global route; 650,702 um of wire
 
 Function runs of the sign-off command (``--only``) have a table of their own.
