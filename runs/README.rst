@@ -671,7 +671,9 @@ something is linked from the first column.
      - -10.4 (global route)
      - +2.0 (FF, global route)
      - 0
-     - detailed route 0 markers (105.9 minutes); ECO rounds running
+     - detailed route 0 markers (105.9 minutes); first ECO round 0 markers (22,727 nets,
+       setup +19.7 after its clock edit, hold -0.17 at FF in its own timing); second round
+       running
      - 545 hold buffers at global route; 650,702 um of wire
 
 Function runs of the sign-off command (``--only``) have a table of their own.
