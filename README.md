@@ -44,17 +44,17 @@ f24e20c, and every layout figure here is of that RTL.
 **The host interface's RTL changed at commits a48d041 and 3289113; the
 top's build on the RTL of 3289113 (cluster-rebuild-4) has not finished,
 and the top is not signed off on it.** Four reset defects were mended at
-a48d041: a host
-reset in mid-traffic could run a word that the host never sent as a command
-or leave a spin word half written, a reset's asynchronous assertion reached
-registers that it does not clear, a host reset still took a word at its first
-edge, and a status word dropped by a host reset lost the causes and reset
-flag that it reported. Each has a test that fails on f24e20c and passes on
-a48d041 (function-4). At 3289113 a status word that `host_out` held through
-a core reset no longer leaves every later `READ_STATUS` unanswered; its
-test fails on a48d041's RTL and passes on 3289113 (function-5). The change lies in the top alone (`gsa_host_if`,
-`gsa_async_fifo`, `gsa_packet_decoder`), so the tile's RTL and layout are
-unchanged.
+a48d041: a host reset in mid-traffic could run a word that the host never
+sent as a command or leave a spin word half written, a reset's
+asynchronous assertion reached registers that it does not clear, a host
+reset still took a word at its first edge, and a status word dropped by a
+host reset lost the causes and reset flag that it reported. Each has a
+test that fails on f24e20c and passes on a48d041 (function-4). At 3289113
+a status word that `host_out` held through a core reset no longer leaves
+every later `READ_STATUS` unanswered. Its test fails on the RTL of a48d041
+and passes on 3289113 (function-5). The changes lie in the top alone
+(`gsa_host_if`, `gsa_async_fifo`, `gsa_packet_decoder`), so the tile's RTL
+and layout are unchanged.
 
 ## Targets and results
 
@@ -133,23 +133,24 @@ cluster-signoff-9, cluster-checks-7, commit b9b4f96).
 
 Open:
 
-- The top on the RTL of a48d041. Its build and sign-off runs have not
-  finished, so the top's hand-off views, its sign-off verdict and every top
-  figure in the table are of the RTL of f24e20c, whose host interface has
-  the four defects that function-4 records. A top on the new RTL was built from
-  an empty folder (cluster-rebuild-3): placement at setup +7.1 ps; the global
-  route without overflow but at setup -41.8 ps at SS on tile 9's
-  configuration inputs, which paths-grt-1 traces to row stage 4's bus clock
-  gate, placed in column 8 and clocked on that column's gate net with the
-  control band's 90 gates (about 100 ps after the other row stages'); the
-  detailed route and the first ECO round clean, setup +12.6 ps at SS on the
-  extracted routed database after the round's clock edit and hold -2.07 ps at FF in
-  the round's own timing. The second round stopped with DRT-1231 without the
-  grid-contact rule, which the flow gives the second and third rounds from
-  commit 8f0c4a7; with it the second round routed to no marker. The third
-  and fourth rounds, the final stage, the sign-off run and the scripts are
-  the next work. The tile signs off again with the new cluster bench
-  (tile-signoff-11).
+- The top on the present RTL (3289113). Its build and sign-off runs have
+  not finished, so the top's hand-off views, its sign-off verdict and every
+  top figure in the table are of the RTL of f24e20c, whose host interface
+  has the defects that function-4 and function-5 record. A top on the RTL
+  of a48d041 (cluster-rebuild-3) was not taken past its second ECO round,
+  since the RTL changed again. The top on 3289113 (cluster-rebuild-4) was
+  built from synthesis: placement at setup +7.1 ps in cluster-rebuild-3 and
+  +32.8 ps here; the global route without overflow but at -10.4 ps at SS
+  on a configuration input of tile 9, whose cause paths-grt-1 found in the
+  earlier build (row stage 4's bus clock gate, placed in column 8 and
+  clocked on that column's gate net with the control band's gates); the
+  detailed route and the first ECO round clean, setup +19.7 ps at SS on
+  the extracted routed database after the round's clock edit and hold
+  -0.17 ps at FF in the round's own timing. The grid-contact rule is set
+  in every round. The later ECO rounds, the final stage, the top's sign-off
+  run and the scripts are the next work; the build folder keeps each
+  finished stage. The tile signs off again with the new cluster RTL and
+  bench (tile-signoff-12).
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
