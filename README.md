@@ -67,7 +67,8 @@ and the project's scripts on that database (cluster-checks-6), which repeated
 every figure of cluster-signoff-7 and cluster-checks-5 on the database before
 (built at 8a1c82d, record run of `runs/signoff.csv` at 4dc4e08). The two
 databases differ in two scan input buffers (cluster-eco-9). The mutant figures
-of the cluster are from f24e20c and came out the same on a48d041 (function-4). The flow of commit b9b4f96 (the flow
+of the cluster are from f24e20c and came out the same on a48d041 and 3289113
+(function-4, function-5). The flow of commit b9b4f96 (the flow
 of b2dee7b) rebuilt the tile from its ECO onward and the top from synthesis
 in a kept build folder (tile-rebuild-5, cluster-rebuild-1), and its runs on
 that build (tile-signoff-9, cluster-signoff-9, cluster-checks-7) repeated
