@@ -673,7 +673,8 @@ something is linked from the first column.
      - 0
      - detailed route 0 markers (105.9 minutes); first ECO round 0 markers (22,727 nets,
        setup +19.7 after its clock edit, hold -0.17 at FF in its own timing); second round
-       running
+       0 markers (8,142 nets, six leaf splits, hold -2.28 at FF and setup +7.59 in its own
+       timing); third round begun
      - 545 hold buffers at global route; 650,702 um of wire
 
 Function runs of the sign-off command (``--only``) have a table of their own.

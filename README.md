@@ -147,10 +147,11 @@ Open:
   clocked on that column's gate net with the control band's gates); the
   detailed route and the first ECO round clean, setup +19.7 ps at SS on
   the extracted routed database after the round's clock edit and hold
-  -0.17 ps at FF in the round's own timing. The grid-contact rule is set
-  in every round. The later ECO rounds, the final stage, the top's sign-off
-  run and the scripts are the next work; the build folder keeps each
-  finished stage. The tile signs off again with the new cluster RTL and
+  -0.17 ps at FF in the round's own timing; the second round clean as well,
+  hold -2.28 ps at FF and setup +7.59 ps at SS in its own timing. The
+  grid-contact rule is set in every round. The third and fourth ECO rounds,
+  the final stage, the top's sign-off run and the scripts are the next
+  work; the build folder keeps each finished stage. The tile signs off again with the new cluster RTL and
   bench (tile-signoff-12).
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
