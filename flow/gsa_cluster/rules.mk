@@ -92,7 +92,7 @@ CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.
   $(addprefix $(CLUSTER_FLOW)/,eco_early.tcl eco_cell_names.tcl cell_names.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl grid_contacts.tcl eco_splice.tcl spef_merge.py)
 CLUSTER_ECO4_INPUTS = $(CLUSTER_ECO3)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
-  $(CLUSTER_FLOW)/eco_margin.sdc $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl)
+  $(addprefix $(CLUSTER_FLOW)/,eco_margin.sdc eco_capture_swap.tcl) $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb constraints/gsa_cluster.sdc $(CLUSTER_TILE_GDS) $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl cell_names.tcl layer_rc.tcl)
 
@@ -235,7 +235,9 @@ $(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
 # round's result with parasitics extracted from it, so that every wire stays as routed.
 # The third round's hold repair timed setup on estimates and left one endpoint 7.2 ps short
 # at sign-off (cluster-signoff-6); the swaps time the cluster's constraints with the margins
-# of config.mk's swap section (eco_margin.sdc). Its result takes the place of 5_route.odb.
+# of config.mk's swap section (eco_margin.sdc). A path whose data cells are all of the slowest
+# flavour and that still misses hold then gets a faster clock cell on its capture side
+# (eco_capture_swap.tcl). The result takes the place of 5_route.odb.
 CLUSTER_ECO4 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco4
 $(CLUSTER_BUILD)/eco4.done: $(CLUSTER_BUILD)/stamps/eco4
 	mkdir -p $(CLUSTER_ECO4)
@@ -245,7 +247,9 @@ $(CLUSTER_BUILD)/eco4.done: $(CLUSTER_BUILD)/stamps/eco4
 	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_third.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_swap ECO_INPUT=5_4_eco_third.odb CLUSTER_SDC=$(abspath $(CLUSTER_FLOW)/eco_margin.sdc)
-	cp $(CLUSTER_ECO4)/5_4_eco_swap.odb $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_capture_swap.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_capture ECO_INPUT=5_4_eco_swap.odb CLUSTER_SDC=$(abspath $(CLUSTER_FLOW)/eco_margin.sdc)
+	cp $(CLUSTER_ECO4)/5_4_eco_capture.odb $(CLUSTER_RESULTS)/5_route.odb
 	touch $@
 
 $(CLUSTER_BUILD)/final.done: $(CLUSTER_BUILD)/stamps/final
