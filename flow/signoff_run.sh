@@ -119,7 +119,7 @@ fi
 # tile to GDS and views, then the cluster on those views
 if want build; then
   for target in final-tile views-tile synth-cluster floorplan-cluster bumps-cluster place-cluster cts-cluster grt-cluster \
-      route-cluster eco-cluster eco2-cluster eco3-cluster eco4-cluster final-cluster; do
+      route-cluster eco-cluster eco2-cluster eco3-cluster slew-cluster eco4-cluster final-cluster; do
     build_step $target "" make --no-print-directory $target
   done
 fi

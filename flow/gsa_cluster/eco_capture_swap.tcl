@@ -135,4 +135,18 @@ foreach job $jobs {
 }
 report_state after
 
+# the worst register clock pin slew at SS on the routed wires, against CLOCK_SINK_SLEW
+set worst_slew 0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "gsa_tile"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "eco capture: worst register clock slew %.1f ps at SS at %s (limit %s)" \
+  $worst_slew $worst_pin $::env(CLOCK_SINK_SLEW)]
+
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_capture.odb

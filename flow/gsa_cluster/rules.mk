@@ -22,7 +22,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CLUSTER_OPENROAD = openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 .PHONY: tile-estimate-cluster tile-views-cluster synth-cluster floorplan-cluster place-cluster report-cluster \
-  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster eco3-cluster eco4-cluster final-cluster \
+  bumps-cluster check-floorplan-cluster cts-cluster grt-cluster route-cluster eco-cluster eco2-cluster eco3-cluster slew-cluster eco4-cluster final-cluster \
   stage-report-cluster
 
 # estimated tile views, until the tile's own are given by TILE_VIEWS
@@ -91,7 +91,9 @@ CLUSTER_ECO2_INPUTS = $(CLUSTER_RESULTS)/5_4_eco_$(CLUSTER_ECO).odb constraints/
 CLUSTER_ECO3_INPUTS = $(CLUSTER_ECO2)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,eco_early.tcl eco_cell_names.tcl cell_names.tcl) \
   $(addprefix flow/lib/,eco_parasitics.tcl eco_route.tcl grid_contacts.tcl eco_splice.tcl spef_merge.py)
-CLUSTER_ECO4_INPUTS = $(CLUSTER_ECO3)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
+CLUSTER_SLEW_INPUTS = $(CLUSTER_ECO3)/5_4_eco_route.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
+  $(addprefix $(CLUSTER_FLOW)/,eco_sink_slew.tcl eco_split.tcl) $(addprefix flow/lib/,eco_parasitics.tcl grid_contacts.tcl)
+CLUSTER_ECO4_INPUTS = $(CLUSTER_SLEW)/5_4_eco_slew.odb constraints/gsa_cluster.sdc $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,eco_margin.sdc eco_capture_swap.tcl) $(addprefix flow/lib/,eco_parasitics.tcl eco_swap.tcl)
 CLUSTER_FINAL_INPUTS = $(CLUSTER_RESULTS)/5_route.odb constraints/gsa_cluster.sdc $(CLUSTER_TILE_GDS) $(CLUSTER_VIEW_FILES) \
   $(addprefix $(CLUSTER_FLOW)/,picture.tcl final_names.tcl cell_names.tcl layer_rc.tcl)
@@ -126,8 +128,11 @@ $(CLUSTER_BUILD)/stamps/eco2: FORCE | $(CLUSTER_BUILD)/eco.done
 $(CLUSTER_BUILD)/stamps/eco3: FORCE | $(CLUSTER_BUILD)/eco2.done
 	$(call cluster_stamp,$(CLUSTER_ECO3_INPUTS),design tile views corners clock tree routing rerouting eco early eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS) $(CLUSTER_GRID_CONTACTS))
 
-$(CLUSTER_BUILD)/stamps/eco4: FORCE | $(CLUSTER_BUILD)/eco3.done
-	$(call cluster_stamp,$(CLUSTER_ECO4_INPUTS),design tile views corners swap eco,$(CLUSTER_DONT_USE))
+$(CLUSTER_BUILD)/stamps/slew: FORCE | $(CLUSTER_BUILD)/eco3.done
+	$(call cluster_stamp,$(CLUSTER_SLEW_INPUTS),design tile views corners clock tree routing rerouting eco,$(CLUSTER_DONT_USE) $(CLUSTER_ECO_THREADS) $(CLUSTER_GRID_CONTACTS))
+
+$(CLUSTER_BUILD)/stamps/eco4: FORCE | $(CLUSTER_BUILD)/slew.done
+	$(call cluster_stamp,$(CLUSTER_ECO4_INPUTS),design tile views corners rerouting eco swap eco,$(CLUSTER_DONT_USE))
 
 $(CLUSTER_BUILD)/stamps/final: FORCE | $(CLUSTER_BUILD)/eco4.done
 	$(call cluster_stamp,$(CLUSTER_FINAL_INPUTS),design tile views corners routing final gds,$(CLUSTER_DONT_USE))
@@ -231,8 +236,22 @@ $(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
 	  RUN_LOG_NAME_STEM=5_4_eco_route ECO_INPUT=5_4_eco_named.odb $(CLUSTER_GRID_CONTACTS) ECO_EDIT_TCL=$(abspath $(CLUSTER_FLOW)/eco_early.tcl)
 	touch $@
 
+# Clock sink slew on the third round's result, in variant slew: each register clock pin
+# still over CLOCK_SINK_SLEW at SS on the extracted wires moves to a copy of its leaf's
+# driver (eco_sink_slew.tcl), and the changed nets alone are routed again, without repairs.
+CLUSTER_SLEW := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/slew
+$(CLUSTER_BUILD)/slew.done: $(CLUSTER_BUILD)/stamps/slew
+	mkdir -p $(CLUSTER_SLEW)
+	cp $(CLUSTER_ECO3)/5_4_eco_route.odb $(CLUSTER_SLEW)/5_4_eco_third.odb
+	cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_SLEW)/5_route.sdc
+	$(CLUSTER_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_third.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=slew NUM_CORES=$(CLUSTER_ECO_THREADS) run RUN_SCRIPT=$(abspath $(CLUSTER_FLOW)/eco_sink_slew.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_slew ECO_INPUT=5_4_eco_third.odb $(CLUSTER_GRID_CONTACTS)
+	touch $@
+
 # Fourth ECO round, in variant eco4: threshold swaps alone (eco_swap.tcl) on the third
-# round's result with parasitics extracted from it, so that every wire stays as routed.
+# round's result, after the sink slew stage, with parasitics extracted from it, so that every wire stays as routed.
 # The third round's hold repair timed setup on estimates and left one endpoint 7.2 ps short
 # at sign-off (cluster-signoff-6); the swaps time the cluster's constraints with the margins
 # of config.mk's swap section (eco_margin.sdc). A path whose data cells are all of the slowest
@@ -241,7 +260,7 @@ $(CLUSTER_BUILD)/eco3.done: $(CLUSTER_BUILD)/stamps/eco3
 CLUSTER_ECO4 := $(CLUSTER_BUILD)/results/asap7/gsa_cluster/eco4
 $(CLUSTER_BUILD)/eco4.done: $(CLUSTER_BUILD)/stamps/eco4
 	mkdir -p $(CLUSTER_ECO4)
-	cp $(CLUSTER_ECO3)/5_4_eco_route.odb $(CLUSTER_ECO4)/5_4_eco_third.odb
+	cp $(CLUSTER_SLEW)/5_4_eco_slew.odb $(CLUSTER_ECO4)/5_4_eco_third.odb
 	cp $(CLUSTER_RESULTS)/5_route.sdc $(CLUSTER_ECO4)/5_route.sdc
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(abspath flow/lib/eco_parasitics.tcl) \
 	  RUN_LOG_NAME_STEM=5_4_eco_parasitics ECO_INPUT=5_4_eco_third.odb
@@ -268,6 +287,7 @@ route-cluster: $(CLUSTER_BUILD)/route.done
 eco-cluster: $(CLUSTER_BUILD)/eco.done
 eco2-cluster: $(CLUSTER_BUILD)/eco2.done
 eco3-cluster: $(CLUSTER_BUILD)/eco3.done
+slew-cluster: $(CLUSTER_BUILD)/slew.done
 eco4-cluster: $(CLUSTER_BUILD)/eco4.done
 final-cluster: $(CLUSTER_BUILD)/final.done
 
