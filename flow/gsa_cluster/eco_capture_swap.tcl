@@ -135,11 +135,12 @@ foreach job $jobs {
 }
 report_state after
 
-# the worst register clock pin slew at SS on the routed wires, against CLOCK_SINK_SLEW
+# the worst register clock pin slew at SS on the routed wires, against CLOCK_SINK_SLEW,
+# without the clock pins of macros (the tiles and SRAMs), as eco_sink_slew.tcl counts them
 set worst_slew 0
 set worst_pin ""
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "gsa_tile"} continue
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getType] eq "BLOCK"} continue
   set slew [get_property $pin slew_max]
   if {$slew > $worst_slew} {
     set worst_slew $slew

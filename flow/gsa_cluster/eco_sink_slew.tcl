@@ -29,9 +29,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 source [file dirname [info script]]/eco_split.tcl
 
+# worst slacks over both corners, which OpenSTA gives in seconds
 proc slew_report {label} {
-  puts [format "eco sink slew %s: setup %.2f ps at SS, hold %.2f ps at FF" $label \
-    [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  puts [format "eco sink slew %s: setup %.2f ps, hold %.2f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
 # register clock pins over the limit, grouped by net
