@@ -662,20 +662,30 @@ something is linked from the first column.
      - 
      - no change to the design or flow
    * - `cluster-rebuild-4 <cluster_route.rst>`_
-     - 2b305e2
+     - 2b305e2; from the third round eb1f7eb, 4d8cb5d and 73f042e
      - top from synthesis in a kept build folder on the RTL of 3289113 and the views of
        tile-rebuild-7, the grid-contact rule in every ECO round; placement to global route,
-       then detailed route
+       detailed route, four ECO rounds, the sink-slew stage and the final stage
      - +32.8 (placement); -10.4 (global route, tile 9's configuration input, the cause of
-       paths-grt-1)
+       paths-grt-1); +5.4 (fourth round's own timing with its 10 ps margin)
      - -10.4 (global route)
-     - +2.0 (FF, global route)
+     - +2.0 (FF, global route); +1.8 (fourth round, FF, with its 2 ps margin, after two
+       capture-side swaps)
      - 0
-     - detailed route 0 markers (105.9 minutes); first ECO round 0 markers (22,727 nets,
-       setup +19.7 after its clock edit, hold -0.17 at FF in its own timing); second round
-       0 markers (8,142 nets, six leaf splits, hold -2.28 at FF and setup +7.59 in its own
-       timing); third round begun
-     - 545 hold buffers at global route; 650,702 um of wire
+     - 0 markers in the detailed route (105.9 minutes), in the first three rounds (22,727,
+       8,142 and 3,860 nets) and in the sink-slew stage (1,075 nets, one SRAM address
+       register moved off its SRAM's leaf)
+     - 545 hold buffers at global route; 577.8 mm of wire after the sink-slew stage
+   * - `cluster-signoff-11 <cluster_signoff.rst>`_
+     - 4d8cb5d, database of cluster-rebuild-4 before the sink-slew stage
+     - top, whole sign-off run: FAIL, 27 passed, clocks (one clock pin at 61.86 ps at TT) and
+       record (excepted endpoints 692 against 684) failed, lvs wells open ('tool:')
+     - +15.4
+     - 0
+     - +3.8 (FF)
+     - 
+     - pass
+     - IR 1.12% (VDD), 1.04% (VSS); 80 minutes with 12 jobs
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 

@@ -742,3 +742,43 @@ could be added and signed off in the session; the flow went back to the
 signed-off tile and top instead (commit 122ebd7). The wells item was tried
 again and is unchanged with signoff 1.6d. The project's scripts were not run
 on this top.
+
+cluster-signoff-11
+------------------
+
+The whole command on the top of cluster-rebuild-4 after its fourth round
+with the capture-side swaps (commit 4d8cb5d; the tile's run folder of
+tile-signoff-12), 16:23 to 17:43 UTC with 12 jobs, 79 minutes of it in drc
+beside the sink-slew stage's route:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 189 s
+   FAIL  clocks       14 of 16 items passed, 356 s
+         fail slew/func/TT: 61.86 ps (at most 60), g_pair[7].g_column[1].u_column/g_ram[1].address[3]$_DFF_P_/CLK; 1 of 5681 pins over
+         fail slew/shift/TT: the same pin
+   PASS  ir           2 of 2 items passed, 1004 s
+   OPEN  lvs          6 of 7 items passed, 1321 s
+         fail wells: 3088 n-wells reach no tap (fill every row) ... [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1378 s
+   PASS  rtl          7 of 7 items passed, 1631 s
+   PASS  drc          3 of 3 items passed, 4725 s
+   FAIL  record       17 of 18 items passed, 0 s
+         fail excepted_endpoints: 692, recorded as 684 (within 0.02)
+   figures: synth_cells=24909 cell_area_um2=4759.4 wire_length_um=5.7783e+05 power_mw=222.25
+            setup_slack_ns=0.015383 hold_slack_ns=0.003754 timed_endpoints=41244 excepted_endpoints=692
+   SIGNOFF FAIL gsa_cluster (not signed off): 27 passed; failed: clocks, record; open: lvs; not applicable: frozen,
+                antenna, rebuilt, faults
+
+Every other check passed, among them setup +15.4 ps at SS
+(``g_pair[5].u_row_stage/bus_data_out[0]`` to ``u_tile[11]/cfg_data[0]``),
+hold +3.8 ps at FF (the SRAM address input that the capture swap mended),
+IR drop 1.12% (VDD) and 1.04% (VSS), port skew 25.6 ps for ``clk`` at SS,
+mutants 29 of 30 and 19 of 20, lines 99.0% and branches 98.7%, and the
+gate-level bench runs of the host interface's new parts. The clock slew miss
+and its cause are in cluster-rebuild-4 (``runs/cluster_route.rst``); the sink
+slew stage mends it. The record item compares the count of endpoints under
+timing exceptions with the figure recorded at 4dc4e08 on the RTL of f24e20c:
+the host interface of 3289113 has eight more, so the next whole run records
+its figures (``--record``). The wells item was tried again with signoff 1.6d
+and is unchanged.
