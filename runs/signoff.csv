@@ -1,20 +1,20 @@
 name,figure,value
-gsa_cluster,bench_sustained_end_ns,20245
-gsa_cluster,bench_sustained_start_ns,15357
+gsa_cluster,bench_sustained_end_ns,20291
+gsa_cluster,bench_sustained_start_ns,15401
 gsa_cluster,bench_sweep_cycles,156
-gsa_cluster,cell_area_um2,4718.25
+gsa_cluster,cell_area_um2,4759.82
 gsa_cluster,core_area_um2,191180
 gsa_cluster,die_area_um2,196866
-gsa_cluster,excepted_endpoints,684
+gsa_cluster,excepted_endpoints,692
 gsa_cluster,exceptions,12
-gsa_cluster,hold_slack_ns,0.003091
+gsa_cluster,hold_slack_ns,0.003754
 gsa_cluster,max_delays_ns,1
 gsa_cluster,period_ns,1
-gsa_cluster,power_mw,222.259
-gsa_cluster,setup_slack_ns,0.012366
-gsa_cluster,synth_cells,24727
-gsa_cluster,timed_endpoints,40904
-gsa_cluster,wire_length_um,582026
+gsa_cluster,power_mw,222.264
+gsa_cluster,setup_slack_ns,0.015432
+gsa_cluster,synth_cells,24909
+gsa_cluster,timed_endpoints,41244
+gsa_cluster,wire_length_um,577804
 gsa_tile,bench_sustained_end_ns,20245
 gsa_tile,bench_sustained_start_ns,15357
 gsa_tile,bench_sweep_cycles,156
