@@ -686,6 +686,15 @@ something is linked from the first column.
      - 
      - pass
      - IR 1.12% (VDD), 1.04% (VSS); 80 minutes with 12 jobs
+   * - `cluster-signoff-12 <cluster_signoff.rst>`_
+     - 73f042e, database of cluster-rebuild-4
+     - top, whole sign-off run with ``--record``: OPEN, 28 passed, lvs wells open ('tool:')
+     - +15.4
+     - 0
+     - +3.8 (FF)
+     - 
+     - pass
+     - clock slew 50.3 ps at TT; IR 1.12% (VDD), 1.04% (VSS); 75 minutes with 12 jobs
 
 Function runs of the sign-off command (``--only``) have a table of their own.
 
@@ -789,6 +798,12 @@ Function runs of the sign-off command (``--only``) have a table of their own.
      - b9b4f96 (run folders of cluster-signoff-9 and tile-signoff-9)
      - project scripts on the database of cluster-rebuild-1
      - all 12 pass in 70.5 minutes beside the sign-off run, with every figure of cluster-checks-6
+   * - `cluster-checks-8 <cluster_signoff.rst>`_
+     - 73f042e (run folders of cluster-signoff-12 and tile-signoff-12)
+     - project scripts on the database of cluster-rebuild-4
+     - all 12 pass in 108.7 minutes beside the sign-off run: flat SS setup +12.5 ps, hold +18.6 ps; FF hold
+       +3.8 ps; boundary within 5.3 ps; flat skew 97.6 ps and insertion 526.8 ps at SS; tile
+       pins 15.6 ps apart
    * - `hold-reference-1 <cluster_route.rst>`_
      - 2724211 (run folder of cluster-signoff-7)
      - OpenSTA on the signed-off top in function mode, at FF and at SS and FF together, with the

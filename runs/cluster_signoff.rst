@@ -782,3 +782,94 @@ timing exceptions with the figure recorded at 4dc4e08 on the RTL of f24e20c:
 the host interface of 3289113 has eight more, so the next whole run records
 its figures (``--record``). The wells item was tried again with signoff 1.6d
 and is unchanged.
+
+cluster-signoff-12
+------------------
+
+``signoff run signoff/gsa_cluster.toml -j 12 --record`` on the top of
+cluster-rebuild-4 after the sink-slew stage and the fourth round run again
+on it (database built at 73f042e; run at 73f042e, whose signoff
+configuration, constraints, RTL and bench 686323a leaves as they are; the
+tile's run folder of tile-signoff-12), 18:13 to 19:28 UTC beside the
+project's scripts (cluster-checks-8), drc 3,947 s of it:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 252 s
+   PASS  bench        16 of 16 items passed, 373 s
+   PASS  clocks       16 of 16 items passed, 507 s
+   PASS  gatesim      24 of 24 items passed, 568 s
+   PASS  ir           2 of 2 items passed, 1226 s
+   OPEN  lvs          6 of 7 items passed, 1592 s
+         fail wells: 3088 n-wells reach no tap (fill every row) ... [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1639 s
+   PASS  rtl          7 of 7 items passed, 1900 s
+   PASS  drc          3 of 3 items passed, 3947 s
+   figures: synth_cells=24909 cell_area_um2=4759.8 wire_length_um=5.778e+05 power_mw=222.26
+            setup_slack_ns=0.015432 hold_slack_ns=0.003754 timed_endpoints=41244 excepted_endpoints=692
+   SIGNOFF OPEN gsa_cluster (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna,
+                rebuilt, faults, record
+
+Every other check passed as well: lock, size, placement, structure,
+design, equiv, crossings, grid, parasitics, electrical, corners,
+exceptions, constrained, sdc, macros, power, coverage, routing, levels and
+goals. The figures:
+
+- setup +15.4 ps at SS, ``g_pair[5].u_row_stage/bus_data_out[0]`` to
+  ``u_tile[11]/cfg_data[0]``;
+- hold +3.8 ps at FF in function and shift mode, the SRAM address input
+  ``g_pair[6].g_column[1].u_column/g_ram[0].u_ram.u_ram/addr_in[1]`` that
+  the capture-side swap mended;
+- clock slew at TT 50.3 ps at worst
+  (``g_pair[2].g_column[1].u_column/g_ram[0].address[7]$_DFF_P_/CLK``),
+  where cluster-signoff-11 read 61.86 ps at the register that the sink-slew
+  stage moved;
+- port skew for ``clk`` 25.3 ps at SS, 30.0 ps at TT and 35.4 ps at FF;
+- IR drop 1.12% (VDD) and 1.04% (VSS) at the bumps;
+- mutants 29 of 30 and 19 of 20, lines 99.0% and branches 98.7%;
+- power 222.26 mW, cell area of the top 4,759.8 um2, wire length 577.8 mm.
+
+The bench's gate-level runs include the host interface's reset parts of
+function-4 and the part 'held' of function-5. With ``--record`` the run
+wrote its figures to ``runs/signoff.csv`` in place of those recorded at
+4dc4e08 on the RTL of f24e20c, so the record item is not compared in this
+run. The wells item was tried again with signoff 1.6d and is unchanged; its
+pending row names this run.
+
+cluster-checks-8
+----------------
+
+The scripts of ``flow/signoff_run.sh scripts`` (the steps of ``make
+signoff-checks`` after the sign-off run; commit 73f042e) on the database of
+cluster-rebuild-4, with the run folders of cluster-signoff-12 and
+tile-signoff-12, started once that run's parasitics were written and run
+beside it. Every step passed, in 108.7 minutes:
+
+.. code-block:: text
+
+   flat-ss     PASS  14.1  flat timing at SS: setup WNS 12.5 ps, hold WNS 18.6 ps
+   flat-ff     PASS  14.0  flat timing at FF: setup WNS 411.5 ps, hold WNS 3.8 ps
+   boundary    PASS  27.4  51136 boundary slacks agree, worst 5.3 ps (SS hold u_tile[0]/cpl_beta[1]), limit 30 ps
+   clocks      PASS  13.7  clock targets met at every level and corner
+   slvt-tile   PASS   0.0  SLVT 1.47% of 27911 cells in gsa_tile, limit 28%
+   slvt-cluster PASS  0.1  SLVT 1.44% of 479336 cells in gsa_cluster, limit 28%
+   pins-tile   PASS   0.0  all checks passed on the tile's 6_final.odb
+   floorplan-check-cluster PASS 0.3  all checks passed on the top's 6_final.odb
+   tile-in-top PASS   2.7  gsa_tile in the top's 6_final.gds equals the tile's 6_final.gds on every layer, 16 copies placed
+   xcheck-cluster PASS 5.6 2182 clk and 1091 host_clk samples, 192 commands, 329 response words
+   scan-tile   PASS   0.7  8 chains, 2762 flops, 642 cycles, every scan flop of gsa_tile on a chain
+   scan-cluster PASS 30.1  9 chains, 49825 flops, 6448 cycles, every scan flop of gsa_cluster on a chain
+
+The clock report at SS: tile registers 175.6 to 235.6 ps (skew 60.0 ps, as
+before, since the tile is unchanged); the top's registers 429.2 to 497.6 ps;
+the tile clock pins 301.0 to 316.6 ps, 15.6 ps apart (17.1 ps at FF); flat
+insertion 526.8 ps and flat skew 97.6 ps against 100 ps (366.3 ps and
+91.8 ps at FF). The flat skew is 11.3 ps more than the previous top's
+(86.3 ps in cluster-checks-6): the tile registers now end at 526.8 ps, where
+they ended at 515.3 ps, while the top's earliest registers stay at 429 ps,
+where the third round's clock edit puts them. The flat worst setup path runs
+from ``g_pair[5].u_row_stage/bus_data_out[0]`` to a spin register of tile
+11, the sign-off run's worst endpoint. The four-state simulation prints that
+it does not check the host interface's reset qualifiers on a netlist, which
+keeps no such signal names; the bench's assertion on them runs on RTL. The
+steps ran beside the sign-off run, so their times are longer than alone.

@@ -11,99 +11,88 @@ interface*, both under `doc/`.
 
 ![Tile after routing, as signed off in run tile-signoff-4](runs/images/tile_routed.png)
 
-![Top after routing and four ECO rounds, run cluster-eco-9, as signed off in cluster-signoff-8](runs/images/cluster_routed.png)
+![Top after routing, four ECO rounds and the sink-slew stage, run cluster-rebuild-4, as signed off in cluster-signoff-12](runs/images/cluster_rebuild4_routed.png)
 
-**The tile is signed off. The top of the RTL of f24e20c passes every check
-but one n-well item that the command cannot judge inside a hardened block;
-the top of the present RTL (3289113) is not yet signed off.** The tile's whole
-sign-off run (tile-signoff-4, commit b96e210, repeated on rebuilt tiles as
-tile-signoff-5, tile-signoff-6 and, on the flow of b9b4f96, tile-signoff-9,
-and on a tile rebuilt from an empty folder with the cluster bench of a48d041,
-tile-signoff-11, and with the cluster RTL and bench of 3289113 and a1e128a,
-tile-signoff-12) ends in SIGNOFF PASS. The top was built
-on the tile's views with its scan chains stitched through the top's own
-flops at both ends of the row, routed, and taken through four ECO rounds on
-its routed database: a clock edit with hold repair, leaf splits, later clock
-branches for the early top registers, and threshold swaps for setup
-(cluster-eco-6 to cluster-eco-9). Its whole sign-off run on that database
-(cluster-signoff-8, commit 975501c, repeated on that flow's rebuild
-as cluster-signoff-9) ends in SIGNOFF OPEN: every check passes,
-setup at +12.4 ps and hold at +3.1 ps among them, and the wells item stays
-open in `signoff/pending` with a reason that starts with 'tool:'. The
-project's own checks on it (cluster-checks-6, repeated as cluster-checks-7)
-pass, flat timing and the flat clock skew among them. A tile whose ECO keeps
-its clock wires also signs off (tile-signoff-8, and tile-signoff-10 from an
-empty build folder, hold +3.7 ps), but it is not in the flow. A top on its
-views stopped in the second ECO round (cluster-eco-10). A second top, with
-a rule that routes again the kept nets whose wires meet a pin on a
-global-route grid line, routed every round clean (cluster-rebuild-2), but
-its sign-off run failed on hold at FF by 0.7 ps at one SRAM write enable and on the VSS
-drop, 1.57% against 1.5% (cluster-signoff-10). The RTL was frozen at commit
-f24e20c, and every layout figure here is of that RTL.
+**The tile is signed off. The top of the present RTL (3289113) passes every
+check but one n-well item that the command cannot judge inside a hardened
+block.** The tile's whole sign-off run (tile-signoff-4, commit b96e210,
+repeated on rebuilt tiles as tile-signoff-5, tile-signoff-6 and, on the flow
+of b9b4f96, tile-signoff-9, and on a tile rebuilt from an empty folder with
+the cluster bench of a48d041, tile-signoff-11, and with the cluster RTL and
+bench of 3289113 and a1e128a, tile-signoff-12) ends in SIGNOFF PASS. The top
+was built from synthesis on the tile's views (cluster-rebuild-4): its scan
+chains stitched through the top's own flops at both ends of the row, routed,
+and taken through four ECO rounds on its routed database (a clock edit with
+hold repair, leaf splits, later clock branches for the early top registers,
+and threshold swaps for setup with faster capture-side clock cells for hold)
+and a stage that moves a register clock pin still over the slew limit to a
+leaf of its own. Its whole sign-off run (cluster-signoff-12, commit
+73f042e, on the database built at 73f042e) ends in SIGNOFF OPEN:
+every check passes, setup at +15.4 ps and hold at +3.8 ps among them, and
+the wells item stays open in `signoff/pending` with a reason that starts
+with 'tool:'. The project's own checks on it (cluster-checks-8) pass, flat
+timing and the flat clock skew among them. The top of the earlier RTL
+(f24e20c) had signed off the same way (cluster-signoff-8, cluster-checks-6);
+its figures are no longer in the table.
 
-**The host interface's RTL changed at commits a48d041 and 3289113; the
-top's build on the RTL of 3289113 (cluster-rebuild-4) has not finished,
-and the top is not signed off on it.** Four reset defects were mended at
-a48d041: a host reset in mid-traffic could run a word that the host never
-sent as a command or leave a spin word half written, a reset's
-asynchronous assertion reached registers that it does not clear, a host
-reset still took a word at its first edge, and a status word dropped by a
-host reset lost the causes and reset flag that it reported. Each has a
-test that fails on f24e20c and passes on a48d041 (function-4). At 3289113
-a status word that `host_out` held through a core reset no longer leaves
+**The host interface's RTL changed at commits a48d041 and 3289113, and the
+top is laid out and signed off on the RTL of 3289113.** Four reset defects
+were mended at a48d041: a host reset in mid-traffic could run a word that
+the host never sent as a command or leave a spin word half written, a
+reset's asynchronous assertion reached registers that it does not clear, a
+host reset still took a word at its first edge, and a status word dropped
+by a host reset lost the causes and reset flag that it reported. Each has a
+test that fails on f24e20c and passes on a48d041 (function-4). At 3289113 a
+status word that `host_out` held through a core reset no longer leaves
 every later `READ_STATUS` unanswered. Its test fails on the RTL of a48d041
 and passes on 3289113 (function-5). The changes lie in the top alone
 (`gsa_host_if`, `gsa_async_fifo`, `gsa_packet_decoder`), so the tile's RTL
-and layout are unchanged.
+and layout are unchanged. The sign-off run's gate-level simulations of the
+bench on the top's final netlist (gatesim, 24 of 24 items) pass in
+cluster-signoff-12.
 
 ## Targets and results
 
 Figures come from the runs named, which `runs/` records with the commit of
 each. Tile figures are from tile-signoff-4 (commit b96e210), which
 tile-signoff-5 and tile-signoff-6 repeated on rebuilt tiles (commits fa1bc6f
-and 70dbb48). Top figures are from cluster-signoff-8 (the database of
-cluster-eco-9, built at commit 410af4b; its whole run ran at commit 975501c)
-and the project's scripts on that database (cluster-checks-6), which repeated
-every figure of cluster-signoff-7 and cluster-checks-5 on the database before
-(built at 8a1c82d, record run of `runs/signoff.csv` at 4dc4e08). The two
-databases differ in two scan input buffers (cluster-eco-9). The mutant figures
-of the cluster are from f24e20c and came out the same on a48d041 and 3289113
-(function-4, function-5). The flow of commit b9b4f96 (the flow
-of b2dee7b) rebuilt the tile from its ECO onward and the top from synthesis
-in a kept build folder (tile-rebuild-5, cluster-rebuild-1), and its runs on
-that build (tile-signoff-9, cluster-signoff-9, cluster-checks-7) repeated
-every figure of the table. The tile that keeps its clock wires and the top
-on its views (tile-signoff-10, cluster-signoff-10, commit 91a4998) are not
-in the table, since the present flow does not build them. make-signoff-1 (commit 2724211) rebuilt both
-levels from a clean clone to the databases of tile-signoff-6 and
-cluster-signoff-7 and repeated both verdicts, the top's setup, hold, IR and
-mutant figures and every script's figure.
+and 70dbb48) and tile-signoff-12 repeated with the present cluster RTL and
+bench. Top figures are from cluster-signoff-12 (the database of
+cluster-rebuild-4, whose stages after the second ECO round ran at commits
+eb1f7eb, 4d8cb5d and 73f042e; the whole run at commit 73f042e,
+with `--record`) and the project's scripts on that database
+(cluster-checks-8). The mutant figures of the cluster are from
+cluster-signoff-12 and equal those of function-2, function-4 and
+function-5. make-signoff-1 (commit 2724211) rebuilt both levels of the
+earlier RTL from a clean clone to the databases then signed off and
+repeated both verdicts and every script's figure; the present flow has not
+run from a clean clone (see below).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | SIGNOFF PASS, tile | pass | SIGNOFF PASS, 26 checks (27 in tile-signoff-6 and tile-signoff-9) | tile-signoff-4, tile-signoff-6, tile-signoff-9 |
-| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks, equiv, rtl and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-8, cluster-signoff-9 |
+| SIGNOFF PASS, top | pass | OPEN: every check passes (drc, ir, slack, clocks, equiv, rtl, gatesim and levels among them) but lvs wells, a limit of the command (see below) | cluster-signoff-12 |
 | core clock at SS, tile | 1.0 GHz | met, setup +2.9 ps | tile-signoff-4 |
 | hold at FF, tile | 0 | met, +2.9 ps | tile-signoff-4 |
-| core clock at SS, top | 1.0 GHz | met, setup +12.4 ps, `g_pair[7].u_row_stage/bus_data_out[1]` to `u_tile[15]/cfg_data[1]` | cluster-signoff-8 |
-| hold at FF, top | 0 | met, +3.1 ps, an SRAM chip enable of row pair 0 (`g_ram[0].u_ram.u_ram/ce_in` of column 1) | cluster-signoff-8 |
-| flat timing, SS and FF | met | SS: setup +9.4 ps (top to tile 15), hold +20.2 ps; FF: setup +411.5 ps, hold +3.1 ps | cluster-checks-6 |
+| core clock at SS, top | 1.0 GHz | met, setup +15.4 ps, `g_pair[5].u_row_stage/bus_data_out[0]` to `u_tile[11]/cfg_data[0]` | cluster-signoff-12 |
+| hold at FF, top | 0 | met, +3.8 ps, an SRAM address input of row pair 6 (`g_ram[0].u_ram.u_ram/addr_in[1]` of column 1) | cluster-signoff-12 |
+| flat timing, SS and FF | met | SS: setup +12.5 ps (top to tile 11), hold +18.6 ps; FF: setup +411.5 ps, hold +3.8 ps | cluster-checks-8 |
 | sweep, sustained workload at degree 8 | 160 cycles | 156 cycles | tile-signoff-4 |
-| east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-6 |
-| top timing on tile models against flat | 30 ps | met, all 51,136 boundary slacks within 4.3 ps at SS and FF, both forms counting the port budgets from one register of the top's own; seen to fail at 63.1 ps on a view with one arc 60 ps slower | cluster-checks-6, hierarchy-4 |
+| east and west halo pins at the same offset and layer | every pin | all 256 pairs match on the routed tile | tile-checks-1, cluster-checks-8 |
+| top timing on tile models against flat | 30 ps | met, all 51,136 boundary slacks within 5.3 ps at SS and FF, both forms counting the port budgets from one register of the top's own; seen to fail at 63.1 ps on a view with one arc 60 ps slower | cluster-checks-8, hierarchy-4 |
 | tile utilization | 60% | 59.4%, 3,629.1 um2 of cells in a 6,169 um2 core | tile-signoff-4 |
 | tile cells | about 24,000 | 26,598 synthesized, 27,911 placed | tile-signoff-4 |
 | channel between tiles | 10 um | 4.59 um | cluster-place-2 |
-| tile clock insertion, skew at SS | 350 ps, 80 ps | 210.8 ps at the registers' mean (235.6 ps at the latest), skew 60.0 ps | tile-signoff-4, cluster-checks-6 |
-| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | met: 291.3 to 305.6 ps, spread 14.3 ps at SS (16.9 ps at FF) | cluster-checks-6 |
-| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | met: 515.3 ps, skew 86.3 ps (top registers from 429.1 ps, tile registers to 515.3 ps); at FF 363.3 ps and 87.0 ps | cluster-checks-6 |
-| SLVT share | 28% | tile 1.47%, top with tiles 1.45% | cluster-checks-6 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.04% (VDD), 1.19% (VSS) at the bumps | tile-signoff-4, cluster-signoff-8 |
+| tile clock insertion, skew at SS | 350 ps, 80 ps | 210.8 ps at the registers' mean (235.6 ps at the latest), skew 60.0 ps | tile-signoff-4, cluster-checks-8 |
+| top to tile clock pins, spread at SS | 345 ps, 20 ps (plan) | met: 301.0 to 316.6 ps, spread 15.6 ps at SS (17.1 ps at FF) | cluster-checks-8 |
+| cluster clock insertion, skew at SS, flat | 595 ps, 100 ps | met: 526.8 ps, skew 97.6 ps (top registers from 429.2 ps, tile registers to 526.8 ps); at FF 366.3 ps and 91.8 ps | cluster-checks-8 |
+| SLVT share | 28% | tile 1.47%, top with tiles 1.44% | cluster-checks-8 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.24%; top 1.12% (VDD), 1.04% (VSS) at the bumps | tile-signoff-4, cluster-signoff-12 |
 | coverage, tile | 90% lines and branches | 99.3% and 99.2% by the tile's own bench | tile-signoff-4 |
 | mutants caught, tile | 26 of 30, 14 of 20 | 93.3% of all and 100% of control mutants | tile-signoff-4 |
-| mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2, cluster-signoff-8 |
-| four-state reset simulation, final netlists | no unknown control output | passes | cluster-checks-6 |
-| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: 9 chains, 49,741 flops, the final netlists of the top and all sixteen tiles, 6,447 cycles at 100 MHz in 22 minutes | cluster-checks-6 |
+| mutants caught, cluster | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-2, cluster-signoff-12 |
+| four-state reset simulation, final netlists | no unknown control output | passes | cluster-checks-8 |
+| scan shift through every chain | every flop | tile: 8 chains, 2,762 flops on the final netlist; top: 9 chains, 49,825 flops, the final netlists of the top and all sixteen tiles, 6,448 cycles at 100 MHz in 30 minutes beside the sign-off run | cluster-checks-8 |
 
 ## What is closed and what is open
 
@@ -114,53 +103,43 @@ interface's reset mends of a48d041 and 3289113 with their tests, whose
 function checks pass (function-4, function-5); constraints
 for both modes at both levels; the tile from RTL to GDS with hand-off views
 (LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist,
-SPEF and SDC), signed off whole in tile-signoff-4; the view check against the
-tile's netlist; the top from RTL to GDS on the tile's views, with its scan
-chains stitched through the top's own flops on both sides of the row, and
-four ECO rounds on the routed database (a clock edit, hold repair and a
-rerouting ECO that ends with no marker; leaf splits; later clock branches
-for the early top registers; threshold swaps for setup); the top's whole
-sign-off run, which leaves only the wells item open (cluster-signoff-8); the
-project's scripts on both routed levels (cluster-checks-6): flat timing at SS
-and FF, the boundary comparison, the clock report at every level and flat,
-the SLVT share, the pin and floorplan checks, the tile cell in the top's GDS,
-the four-state simulation and the scan shift simulations; and `make signoff`
-from a clean clone, which rebuilt every database of both levels equal to the
-ones then signed off (tile-signoff-6, cluster-signoff-7) and repeated both
-sign-off runs and all the scripts with the same results (make-signoff-1,
-commit 2724211). The flow of b9b4f96 repeated the tile's sign-off run and the top's sign-off run
-and scripts on a rebuild in a kept build folder (tile-signoff-9,
-cluster-signoff-9, cluster-checks-7, commit b9b4f96).
+SPEF and SDC), signed off whole in tile-signoff-4 and again with the present
+cluster RTL in tile-signoff-12; the view check against the tile's netlist;
+the top of the present RTL from RTL to GDS on the tile's views
+(cluster-rebuild-4), with its scan chains stitched through the top's own
+flops on both sides of the row, four ECO rounds on the routed database (a
+clock edit, hold repair and a rerouting ECO that ends with no marker; leaf
+splits; later clock branches for the early top registers; threshold swaps
+for setup and capture-side clock swaps for hold) and the sink-slew stage;
+the top's whole sign-off run, which leaves only the wells item open
+(cluster-signoff-12); the project's scripts on both routed levels
+(cluster-checks-8): flat timing at SS and FF, the boundary comparison, the
+clock report at every level and flat, the SLVT share, the pin and floorplan
+checks, the tile cell in the top's GDS, the four-state simulation and the
+scan shift simulations; and `make signoff` from a clean clone on the flow of
+2724211, which rebuilt every database of both levels of the RTL of f24e20c
+equal to the ones then signed off (tile-signoff-6, cluster-signoff-7) and
+repeated both sign-off runs and all the scripts with the same results
+(make-signoff-1).
 
 Open:
 
-- The top on the present RTL (3289113). Its build and sign-off runs have
-  not finished, so the top's hand-off views, its sign-off verdict and every
-  top figure in the table are of the RTL of f24e20c, whose host interface
-  has the defects that function-4 and function-5 record. A top on the RTL
-  of a48d041 (cluster-rebuild-3) was not taken past its second ECO round,
-  since the RTL changed again. The top on 3289113 (cluster-rebuild-4) was
-  built from synthesis: placement at setup +7.1 ps in cluster-rebuild-3 and
-  +32.8 ps here; the global route without overflow but at -10.4 ps at SS
-  on a configuration input of tile 9, whose cause paths-grt-1 found in the
-  earlier build (row stage 4's bus clock gate, placed in column 8 and
-  clocked on that column's gate net with the control band's gates); the
-  detailed route and the first ECO round clean, setup +19.7 ps at SS on
-  the extracted routed database after the round's clock edit and hold
-  -0.17 ps at FF in the round's own timing; the second round clean as well,
-  hold -2.28 ps at FF and setup +7.59 ps at SS in its own timing. The
-  grid-contact rule is set in every round. The third and fourth ECO rounds,
-  the final stage, the top's sign-off run and the scripts are the next
-  work; the build folder keeps each finished stage. The tile signs off again with the new cluster RTL and
-  bench (tile-signoff-12).
+- Row stage 4's bus clock gate lies in column 8 and is clocked on that
+  column's gate net with the control band's gates (paths-grt-1), so its bus
+  registers are clocked about 60 to 100 ps after the other row stages'.
+  cluster-rebuild-4's global route read -10.4 ps at SS on a configuration
+  input of tile 9 for it, and the first ECO round's clock edit closed the
+  path (+19.7 ps after it). A gate net of its own for each row stage's gate
+  in the trunk script would remove the cause; it changes the tree and was
+  not tried.
 - The wells item at the top. The command counts the n-wells inside the
   sixteen tiles but not the tiles' taps. The row stays pending with a reason
   that starts with 'tool:'; it was tried again in cluster-signoff-2 to
   cluster-signoff-5, in cluster-signoff-7, in make-signoff-1 and in
-  cluster-signoff-8 to cluster-signoff-10 (signoff 1.6d) and is unchanged. The own check
+  cluster-signoff-8 to cluster-signoff-12 (signoff 1.6d) and is unchanged. The own check
   `scripts/layout/tile_in_top.py` stands in and finds the tile cell in the
   top's GDS equal to the tile's signed-off GDS on every layer, 16 copies
-  placed (cluster-checks-6).
+  placed (cluster-checks-8).
 - The top's functional comparison holds tile 0's eight scan inputs at 0.
   The stitching now feeds them from the last west flop of each chain, where
   the RTL feeds them from the scan ports, and the command's list of inserted
@@ -169,8 +148,14 @@ Open:
   The tile reads those inputs only at scan inputs that `scan_en` at 0
   deselects, as the tile's own equiv and rtl show with its `scan_in` listed
   as inserted; the top's comparison does not check this for itself.
-- Hold margins are thin: +3.1 ps at FF at sign-off on the top and +2.9 ps on
-  the tile, against flow margins of 10 ps at the top and 5 ps at the tile. Each ECO round's hold repair times
+- Hold margins are thin: +3.8 ps at FF at sign-off on the top
+  (cluster-signoff-12) and +2.9 ps on the tile, against flow margins of
+  10 ps at the top and 5 ps at the tile. On cluster-rebuild-4 the fourth
+  round's threshold swaps left an SRAM address input at -0.8 ps, since every
+  data cell of its path was of the slowest flavour already; a faster leaf
+  buffer on the SRAM's side of the clock mended it (commit 4d8cb5d). That
+  step keeps a swap only where worst hold and setup do not fall, both timed
+  in function mode; shift mode is judged at sign-off only. Each ECO round's hold repair times
   its own changes on placement estimates; with `ECO_HOLD_ROUNDS` the round
   puts every unchanged net back on its extracted wires and repairs again,
   which found the repair 19 to 32 ps off in each round (cluster-eco-6,
@@ -203,10 +188,18 @@ Open:
   and its fourth round found no slower flavour on the path that kept setup.
   The flow therefore routes clock nets again at both levels (commits
   b2dee7b, 122ebd7) and builds the signed-off tile and top.
+- The flat clock skew at SS is 97.6 ps against the 100 ps target
+  (cluster-checks-8), 11.3 ps more than the previous top's: the tile
+  registers end at 526.8 ps, the top's earliest registers start at 429.2 ps,
+  where the third round's clock edit sets them (`CLOCK_EARLY_SLOW`).
 - The same hold repair cost setup: it left the third round's merged view
   23.7 ps short and sign-off 7.2 ps short (cluster-signoff-6), which the
   fourth round's threshold swaps mended. The repair's setup guard runs on
-  its own timing and does not see this.
+  its own timing and does not see this. On cluster-rebuild-4 the third
+  round's merged view read setup at -30.1 ps and hold at -21.2 ps on scan
+  inputs of row stage 0's bus registers, where the routed wires read
+  -1.7 ps of setup and no hold miss on those inputs; the merged view's
+  estimates of changed nets are far from the routed result at this top.
 - The rerouting ECO routes every other signal net of a cell that has a net to
   route again (`ECO_REROUTE_CELL_NETS`), the cure for a DRT-1231 stop whose
   cause was not found (cluster-eco-6); at the top that is 4,000 to 18,000
@@ -244,9 +237,18 @@ Open:
   and M7 needs a new top and was not tried.
 - `make signoff` from a clean clone has not run on the present flow, whose
   last whole run from an empty folder is make-signoff-1 (commit 2724211).
-  The present flow (commit 2b305e2) differs from that of b9b4f96 by the
-  grid-contact rule, which the top's ECO rounds set, and by that rule's file
-  in the ECO stages' content stamps; no top of it has finished.
+  The present flow (commit 686323a) differs from that of b9b4f96 by the
+  grid-contact rule, which the top's ECO rounds set, the fourth round's
+  capture-side swaps and the sink-slew stage. The signed-off top
+  (cluster-rebuild-4) was built on it from synthesis in a kept build folder,
+  on the tile of tile-rebuild-7, stage by stage as the flow changed: its
+  database was written at 73f042e, and 686323a changes only two log lines
+  of the new stages, so the content stamps at the present commit run the
+  sink-slew stage, the fourth round and the final stage again. Whether
+  they then write the same database was not run. The top took about 7 hours
+  20 minutes of stages on this machine (global route 35 minutes, detailed
+  route 106, ECO rounds 74, 67 and 59, sink-slew stage 70 with a sign-off
+  run beside it, fourth round and final stage 12).
   The flow of b9b4f96 ran in a kept build folder, by
   the same steps (`flow/signoff_run.sh build`, then the sign-off run and the
   scripts): the content stamps kept the tile's stages up to its detailed
@@ -263,13 +265,24 @@ Open:
   This build is the first of both ECO rounds on their shared procedures
   (commit f7609bf) and on the stamps that list the tile's views and the
   constraints (commits 06b4c4e, 73954db).
+- The sink-slew stage routes again 1,075 nets to move one register's clock
+  pin, 1,064 of them for the grid-contact rule, and took 70 minutes. The
+  second round's leaf split, which keeps a macro's clock pin on the driver
+  with the registers that launch into it and judges its splits on placement
+  estimates, is the cause that left that pin at 61.9 ps at TT
+  (cluster-signoff-11); the split rule itself is unchanged. The stage's
+  script repeats the rerouting ECO's rules for the nets over new cells and
+  its route steps (`flow/lib/eco_route.tcl`) instead of sharing them, since
+  that file is an input of the first three rounds' content stamps and any
+  change to it builds those rounds again.
 - The top's records before cluster-grt-5 stand on databases that are no
   longer kept.
 
 RTL freeze was declared at commit f24e20c, after the tile's sign-off runs
 called for no RTL change. Later RTL changes need a reason from a report, a
 review or a failing test. The host interface changed at a48d041 for the
-defects that the tests of function-4 show on f24e20c. The tile's final cell area is 3,629.1 um2 (run
+defects that the tests of function-4 show on f24e20c, and at 3289113 for the one that
+the test of function-5 shows on a48d041. The tile's final cell area is 3,629.1 um2 (run
 tile-signoff-4). At 60% utilization that asks for a core of 6,049 um2; the
 tile's core is 6,169 um2 (59.4%) in a 61.506 x 106.110 um die, which is kept.
 
