@@ -105,11 +105,13 @@ bench run, test or flow run that covers the case.
        (cluster-signoff-3, cluster-signoff-4 and cluster-signoff-5: pass).
        The clock report on the third round's database did not run to the end
        (cluster-checks-4). On the fourth round's database it did
-       (cluster-checks-5, repeated on the present database in
-       cluster-checks-6): tile pins 291.3 to 305.6 ps, 14.3 ps apart at SS;
-       flat insertion 515.3 ps and flat skew 86.3 ps at SS, 363.3 ps and
-       87.0 ps at FF, all met; the top's sign-off ``clocks`` passes
-       (cluster-signoff-8).
+       (cluster-checks-5, repeated in cluster-checks-6): tile pins 291.3 to
+       305.6 ps, 14.3 ps apart at SS; flat insertion 515.3 ps and flat skew
+       86.3 ps at SS, 363.3 ps and 87.0 ps at FF, all met (cluster-signoff-8).
+       On the present top (cluster-rebuild-4, cluster-checks-8): tile pins
+       301.0 to 316.6 ps, 15.6 ps apart at SS; flat insertion 526.8 ps and
+       flat skew 97.6 ps at SS, 366.3 ps and 91.8 ps at FF, all met; the
+       top's sign-off ``clocks`` passes (cluster-signoff-12).
    * - R11
      - The halo budget counted the sending half from the tile's clock pin.
      - minor
@@ -119,8 +121,9 @@ bench run, test or flow run that covers the case.
        halo setup differed by up to 51.4 ps; cluster-checks-3, by path search
        with both forms on one port reference register: every boundary slack
        within 4.6 ps; cluster-checks-4, the same on the third ECO round's
-       database; cluster-checks-6 on the present database: all 51,136
-       boundary slacks within 4.3 ps at SS and FF)
+       database; cluster-checks-6: all 51,136 boundary slacks within
+       4.3 ps at SS and FF; cluster-checks-8 on the present top: within
+       5.3 ps)
    * - R12
      - The SRAMs' M4 supply stripes under an M1 to M4 obstruction have no path
        to the top grid.
